@@ -222,13 +222,15 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PLANE)/6_final.gds $(call stamp,$(TOP)/
 	  > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; false; }
 	tail -1 $(TOP)/logs/6_final_gds.log
 
-# congestion of the top's global route after the tree, as a heat map
+# Congestion of the placed top as a heat map. After the tree, with the clock nets' wider
+# rules, the same route had not ended after 50 minutes, so the later stages rely on the
+# router's own global route.
 TOP_CONGESTION := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -no_init -exit flow/top/congestion.tcl
 
-runs/pictures/btt_top_congestion.png: $(TOP)/6_1_cts.odb flow/top/congestion.tcl flow/top/route_settings.tcl
+runs/pictures/btt_top_congestion.png: $(TOP)/5_place.odb flow/top/congestion.tcl flow/top/route_settings.tcl
 	mkdir -p runs/pictures
-	FLOW_BUILD=$(TOP) CONGESTION_LEFS="$(TOP_FINAL_LEFS)" CONGESTION_DEF=$(TOP)/6_1_cts.def CONGESTION_PNG=$(abspath $@) \
-	  CONGESTION_REPORT=$(TOP)/reports/6_1_cts_congestion.rpt $(TOP_CONGESTION) > $(TOP)/logs/congestion.log 2>&1
+	FLOW_BUILD=$(TOP) CONGESTION_LEFS="$(TOP_FINAL_LEFS)" CONGESTION_DEF=$(TOP)/5_place.def CONGESTION_PNG=$(abspath $@) \
+	  CONGESTION_REPORT=$(TOP)/reports/5_place_congestion.rpt $(TOP_CONGESTION) > $(TOP)/logs/congestion.log 2>&1
 	grep -A12 GRT-0096 $(TOP)/logs/congestion.log
 
 # reports and checks

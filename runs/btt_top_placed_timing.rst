@@ -63,20 +63,18 @@ Results
      - -1.46
      - -3.38
      - ``scan_en`` to ``u_plane3/scan_en``, no other end below 0
-   * - Same RTL, final floorplan and placement repair
+   * - Same RTL, pins placed, strip cleared, placement repair
      - -0.52
      - -1.26
      - ``scan_en`` to ``u_plane3/scan_en``, no other end below +0.40
-   * - Same, with 1.0 ns of input delay on ``scan_en``
-     - +1.53
+   * - Final floorplan, 1.0 ns of input delay on ``scan_en``
+     - +0.98
      - 0
-     - ``u_tracker.s2_product[34]``
+     - ``u_tracker.s3_grew``
 
 With the first ``scan_en`` budget only the four partitions' ``scan_en`` pins failed (-0.15 to -0.52 ns), and the worst register data input had +0.40 ns.
 The port had 4.0 ns of input delay, and the partition's view asks for ``scan_en`` 3.07 ns before the clock at its pin, because the partition's own budget also keeps 4.0 ns outside it.
 With 0.25 ns of uncertainty this left the top 1.0 ns for up to 2.8 mm from the west edge to the pin corners, which repeaters at the slow corner do not reach.
-The constraints now give the chip's test controller 1.0 ns of input delay on ``scan_en`` and the top the rest, and the last run meets with +1.53 ns at placement.
-The worst hold slack at placement, with ideal clocks and before any hold repair, is -0.56 ns.
 
 Scan enable budget
 ------------------
@@ -88,3 +86,5 @@ The constraints now give the top's ``scan_en`` pin 1.0 ns outside, since it feed
    tns max 0.00
 
 The partition placed in the same run with a worst slack of +0.04 ns.
+
+On the final floorplan, described in the record of the top's global route, the placed layout meets with +0.98 ns at ``u_tracker.s3_grew``, and its worst hold slack with ideal clocks, before any hold repair, is -0.54 ns.

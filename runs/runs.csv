@@ -4,3 +4,4 @@ btt_plane_clock_tree,btt_plane,sign-off of slack electrical clocks,0.778,0,0.026
 btt_plane_hold,btt_plane,whole sign-off,0.771,0,0.075,sign-off,0,0,974908,Plane partition hold margin into the memories
 btt_plane_final,btt_plane,whole sign-off,0.792,0,0.064,sign-off,0,0,974151,Plane partition clock-tree trunk
 btt_top_place_scan_budget,btt_top,global placement,0.00,0,not timed,placement (ideal clocks),not run,not run,not recorded,Top placed timing (scan enable budget shared)
+btt_top_final,btt_top,sign-off groups (18),0.791,0,0.073,sign-off,0 in channels and strip,0,538550,Top clock tree routing and GDS

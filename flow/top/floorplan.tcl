@@ -34,7 +34,7 @@ if {$band_height eq "auto"} {
   puts [format "band %.2f um high for %.0f um2 of cells and memories" $band_height $area]
 }
 set notch_x [expr {$margin_west + $plane_width + $channel}]
-set notch_y [snap [expr {$margin_south + 2 * $plane_height + $channel}] 0.42]
+set notch_y [snap [expr {$margin_south + 2 * $plane_height + $leg_channel}] 0.42]
 set band_top [snap [expr {$notch_y + $band_height}] 0.42]
 set die_width [snap [expr {$notch_x + $plane_width + $margin_east}] 0.48]
 set die_height [snap [expr {$band_top + $plane_height + $margin_north}] 0.42]
@@ -72,7 +72,7 @@ if {[llength $planes] != 4} {
   error "expected four partitions, found $planes"
 }
 set east_x [expr {$margin_west + $plane_width + $channel}]
-set lower_y [snap [expr {$margin_south + $plane_height + $channel}] 0.42]
+set lower_y [snap [expr {$margin_south + $plane_height + $leg_channel}] 0.42]
 place_macro -macro_name [lindex $planes 0] -location [list $east_x $band_top] -orientation R0 -exact
 place_macro -macro_name [lindex $planes 1] -location [list $margin_west $band_top] -orientation MY -exact
 place_macro -macro_name [lindex $planes 2] -location [list $margin_west $lower_y] -orientation R180 -exact
@@ -136,8 +136,12 @@ proc clear_rows {x1 y1 x2 y2} {
   }
 }
 
-# no rows in the notch
-clear_rows $notch_x 0 $die_width $notch_y
+# The rail along the north edge would bring its vias up to the straps right beside the
+# result and flag pins there, so the row under it goes.
+clear_rows 0 [expr {$die_height - $row_height}] $die_width $die_height
+
+# No rows in the notch, nor in the row along its edges, where the sample pins stand.
+clear_rows [expr {$notch_x - $row_height}] 0 $die_width [expr {$notch_y + $row_height}]
 
 # The strip keeps rows only in a pocket south of the pin corner of u_plane3, for its sample
 # registers and repeaters. Elsewhere in the strip the rails would need straps, whose vias

@@ -12,6 +12,9 @@ set margin_north 36.0
 set margin_east 6.0
 set margin_south 6.0
 set channel 36.0
+# The channel between planes 2 and 3 also takes the nets of u_plane3 from its pin corner
+# to the strip, so it is wider than the others, still under 40 um.
+set leg_channel 39.48
 # The band is sized at the floorplan from the top's synthesized cells and memories at 55%
 # starting utilization across the full width. A number in band_height freezes it.
 set band_height auto
