@@ -167,7 +167,7 @@ Ports of ``btt_top``
      - in, out
      - 8
      -
-     - Scan chain ends. ``scan_out`` is driven low until the chains are stitched.
+     - Scan chain ends. The RTL drives ``scan_out`` low, and the layout stitches each chain's last flop to it, so outside shift mode its value carries no meaning.
 
 The AXI4-Lite slave has no ``*prot`` ports, since the block ignores protection.
 

@@ -468,8 +468,6 @@ module btt_tb;
         fail("res_valid or flag_valid high during rst_n");
       if (checking && $isunknown({res_valid, flag_valid}))
         fail("res_valid or flag_valid unknown");
-      if (checking && scan_out !== 8'h00)
-        fail("scan_out not low");
 
       // outputs are judged only once rst_n has held them low, so that a start from any state passes
       if (reset_acted) begin
