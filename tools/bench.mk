@@ -75,3 +75,19 @@ model-check: tests/model_check.sv model/btt_model_pkg.sv rtl/common/btt_coeff_pk
 		> $(BENCH_DIR)/model_check/build.log 2>&1 || (tail -n 30 $(BENCH_DIR)/model_check/build.log; exit 1)
 	$(BENCH_DIR)/model_check/Vmodel_check | tee $(BENCH_DIR)/model_check/run.log
 	grep -q '^MODEL CHECK PASS' $(BENCH_DIR)/model_check/run.log
+
+NETSIM_THREADS ?= 3
+
+# four-state run of a file list from X, with the macros' functional SRAM models
+# arguments: file list, top module, plusargs, log
+define simulate
+poppy sim --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY= -f $(1) --top $(2) $(3) > $(4) 2>&1
+endef
+
+# the same for a netlist, with the kit's cell models and their timing checks and delays off
+# arguments: file list, top module, plusargs, log
+define simulate_gates
+poppy sim --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY= -nospecify -f $(1) --top $(2) $(3) > $(4) 2>&1
+endef
