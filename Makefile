@@ -39,7 +39,7 @@ $(shell mkdir -p $(dir $(1)); \
 endef
 
 .PHONY: all synth synth-plane synth-top place-plane place-top equivalence-plane \
-  cts-plane route-plane gds-plane views-plane signoff-plane check-clock-tree-plane check-clock-tree-bad \
+  cts-plane route-plane gds-plane views-plane signoff-plane signoff-top check-clock-tree-plane check-clock-tree-bad \
   check-floorplan check-floorplan-plane check-floorplan-top check-floorplan-bad cells pictures clean-plane clean-top \
   cts-top route-top gds-top congestion-top
 
@@ -167,6 +167,13 @@ SIGNOFF_FLAGS ?=
 signoff-plane: check-clock-tree-plane gds-plane views-plane
 	signoff run signoff/btt_plane.toml --out $(PLANE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The top's levels check reads the partition's whole run, so that run comes first.
+TOP_SIGNOFF ?= $(BUILD)/signoff/btt_top
+
+signoff-top: gds-top views-plane
+	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
+	signoff run signoff/btt_top.toml --out $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+
 equivalence-plane: $(PLANE)/5_place.odb
 	$(call equivalence,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE)/5_place.v,$(PLANE_LIBS))
 
@@ -293,3 +300,97 @@ clean-top:
 
 # bench runs in the simulators
 -include tools/bench.mk
+
+# netlist simulation: four-state reset check and memory BIST on the final netlist
+NETSIM := $(BUILD)/netlist_sim
+NETSIM_SRAM = $(foreach memory,$(PLANE_MEMORIES) $(TOP_MEMORIES),$(BENCH_SRAM)/$(memory).v)
+NETSIM_CORES := RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+NETSIM_CELLS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+NETSIM_RTL = $(call bench_json,"\n".join(d["files"]))
+NETSIM_BENCH := rtl/common/btt_coeff_pkg.sv model/btt_model_pkg.sv tb/btt_tb.sv tb/btt_bist_tb.sv
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad bist-netlist bist-netlist-bad netlist-sim netlist-sim-bad
+
+netlist-sim: xcheck bist-netlist
+netlist-sim-bad: xcheck-bad bist-netlist-bad
+xcheck: xcheck-rtl xcheck-netlist
+
+# File lists. The testbench comes first, because the cell models set a time precision of 10 ps
+# for every file that follows them.
+# arguments: SRAM core folder, RTL or netlist files, testbench files
+define netsim_list
+printf '%s\n' $(3) $(NETSIM_SRAM) $(foreach core,$(NETSIM_CORES),$(1)/$(core)) $(2)
+endef
+
+$(NETSIM)/rtl_xcheck.f: design.json tb/btt_reset_xcheck_tb.sv tb/sg13g2_slgcp_1.v
+	mkdir -p $(NETSIM)
+	$(call netsim_list,$(BENCH_SRAM),tb/sg13g2_slgcp_1.v $(NETSIM_RTL),tb/btt_reset_xcheck_tb.sv) > $@
+
+$(NETSIM)/gate_xcheck.f: $(PLANE)/6_final.v $(TOP)/6_final.v tb/btt_reset_xcheck_tb.sv
+	mkdir -p $(NETSIM)
+	$(call netsim_list,$(BENCH_SRAM),$(NETSIM_CELLS) $(PLANE)/6_final.v $(TOP)/6_final.v,tb/btt_reset_xcheck_tb.sv) > $@
+
+$(NETSIM)/gate_bist.f: $(PLANE)/6_final.v $(TOP)/6_final.v $(NETSIM_BENCH)
+	mkdir -p $(NETSIM)
+	$(call netsim_list,$(BENCH_SRAM),$(NETSIM_CELLS) $(PLANE)/6_final.v $(TOP)/6_final.v,$(NETSIM_BENCH)) > $@
+
+# four-state reset check from X, every reset at its minimum length, together and one after another
+# arguments: file list, log name, simulate or simulate_gates
+define xcheck_run
+for order in together alone; do \
+  log=$(NETSIM)/$(2)_$$order.log; status=0; \
+  $(call $(3),$(1),btt_reset_xcheck_tb,+order=$$order,$$log) || status=$$?; \
+  grep -E '^(resets|XCHECK)' $$log || tail -20 $$log; \
+  { test $$status -eq 0 && grep -q '^XCHECK PASS' $$log && ! grep -q '^XCHECK FAIL' $$log; } || exit 1; \
+done
+endef
+
+xcheck-rtl: $(NETSIM)/rtl_xcheck.f
+	$(call xcheck_run,$<,xcheck_rtl,simulate)
+
+xcheck-netlist: $(NETSIM)/gate_xcheck.f
+	$(call xcheck_run,$<,xcheck_netlist,simulate_gates)
+
+# RTL with the reset of s_axi_rvalid taken out must fail, and name that port
+xcheck-bad: $(NETSIM)/rtl_xcheck.f tests/cases/reset_xcheck_rvalid.patch
+	rm -rf $(NETSIM)/bad_rtl
+	mkdir -p $(NETSIM)/bad_rtl
+	cp -r rtl $(NETSIM)/bad_rtl/
+	patch -s -p1 -d $(NETSIM)/bad_rtl < tests/cases/reset_xcheck_rvalid.patch
+	sed 's|^rtl/|$(NETSIM)/bad_rtl/rtl/|' $< > $(NETSIM)/bad_xcheck.f
+	$(call simulate,$(NETSIM)/bad_xcheck.f,btt_reset_xcheck_tb,,$(NETSIM)/xcheck_bad.log) \
+	  && { grep '^XCHECK' $(NETSIM)/xcheck_bad.log; echo "the check passed RTL without the reset of s_axi_rvalid"; exit 1; } || true
+	grep -F -f tests/cases/reset_xcheck_rvalid.expected $(NETSIM)/xcheck_bad.log
+
+# memory BIST of all 18 SRAMs on the flat final netlist, through the bench's bist run
+NETSIM_BIST_RUN := +test=bist +seed=10 +period_ns=8.333
+
+bist-netlist: $(NETSIM)/gate_bist.f
+	planes=$$(grep -cE '^ *btt_plane ' $(TOP)/6_final.v); \
+	  inside=$$(grep -cE '^ *RM_IHPSG13_' $(PLANE)/6_final.v); \
+	  outside=$$(grep -cE '^ *RM_IHPSG13_' $(TOP)/6_final.v); \
+	  echo "memories in the flat netlist: $$planes x $$inside + $$outside"; \
+	  test $$((planes * inside + outside)) -eq 18
+	status=0; $(call simulate_gates,$<,btt_bist_tb,$(NETSIM_BIST_RUN),$(NETSIM)/bist_netlist.log) || status=$$?; \
+	  grep -E '^(BENCH|BIST|simulated)' $(NETSIM)/bist_netlist.log || tail -20 $(NETSIM)/bist_netlist.log; \
+	  test $$status -eq 0
+	grep -qx 'BENCH PASS' $(NETSIM)/bist_netlist.log
+	grep -qx 'BIST PASS 18 of 18 memories' $(NETSIM)/bist_netlist.log
+	! grep -qE '^(BENCH|BIST) FAIL' $(NETSIM)/bist_netlist.log
+
+# A data bit stuck at 0 in either SRAM core must fail BIST, in exactly the memories built on it.
+# Between them the two cases drop each of the 18 pass bits once.
+bist-netlist-bad: $(NETSIM)/gate_bist.f
+	for core in 1p 2p; do \
+	  rm -rf $(NETSIM)/stuck_$$core; mkdir -p $(NETSIM)/stuck_$$core; \
+	  cp $(foreach core,$(NETSIM_CORES),$(BENCH_SRAM)/$(core)) $(NETSIM)/stuck_$$core/; \
+	  patch -s -p1 -d $(NETSIM)/stuck_$$core < tests/cases/bist_stuck_bit_$$core.patch; \
+	  sed 's|^$(BENCH_SRAM)/\(RM_IHPSG13_.P_core\)|$(NETSIM)/stuck_'$$core'/\1|' $< > $(NETSIM)/stuck_$$core.f; \
+	done
+	for core in 1p 2p; do \
+	  log=$(NETSIM)/bist_stuck_$$core.log; \
+	  $(call simulate_gates,$(NETSIM)/stuck_$$core.f,btt_bist_tb,$(NETSIM_BIST_RUN),$$log) || true; \
+	  grep -E '^(BIST|simulated)' $$log || tail -20 $$log; \
+	  ! grep -qx 'BIST PASS 18 of 18 memories' $$log || { echo "BIST passed a stuck bit in $$core"; exit 1; }; \
+	  grep -qxF -f tests/cases/bist_stuck_bit_$$core.expected $$log || exit 1; \
+	done
