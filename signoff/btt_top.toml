@@ -7,6 +7,11 @@ synth = "build/btt_top/1_synth.v"
 def = "build/btt_top/6_final.def"
 gds = "build/btt_top/6_final.gds"
 
+# The top covers about 11 mm2, where the deck's extra rules alone take over an hour, so
+# the top runs the main rules as a release run does. The partition runs them all.
+[decks]
+extra_rules = false
+
 # The flow builds on the kit's own technology and cell LEFs, whose via rules its
 # power grid uses, so the layout is read with the same views.
 [platform]
