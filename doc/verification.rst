@@ -68,6 +68,51 @@ From the sign-off command's bench check on the partition's whole run (``build/si
      - 27 of 30, and 19 of 20 in control logic
      - 26 and 14
 
+Netlist simulation
+------------------
+
+Two checks run in the simulator besides the sign-off command, on the flat final netlist: the top's netlist with the partition's netlist for its four instances, the kit's cell models without timing, and the kit's functional SRAM models.
+Every register and memory starts unknown, and the netlist has no delays, so these runs say nothing about timing.
+
+The reset check (``make xcheck``, ``tb/btt_reset_xcheck_tb.sv``) runs on the RTL and on the netlist.
+All three clocks run, and every input is held at its idle value, which is low except for ``tms``.
+Each reset is held for exactly its minimum low time, once with all three asserted together from the start and once with one after another (``trst_n``, ``aresetn``, ``rst_n``).
+The control outputs ``res_valid``, ``flag_valid``, ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready``, ``s_axi_rvalid`` and ``tdo`` are then sampled for 1,500 ``clk`` cycles, in which each reset is applied once more alone, and an unknown or floating value fails the run with the port and the time.
+The ``clk`` and ``aclk`` outputs are sampled on every falling edge of ``clk``, and ``tdo`` on every rising edge of ``tck``.
+A run in which no control output is unknown before the first reset acts also fails, because it cannot have started from X.
+``make xcheck-bad`` runs the RTL without the reset of ``s_axi_rvalid``, and must fail on that port.
+
+The BIST check (``make bist-netlist``) runs the ``bist`` run of the testbench on the netlist, and reads BIST_RESULT as the testbench reads it over AXI to list the pass bit of each memory.
+The testbench used to check that ``scan_out`` stays low in functional operation, as the RTL drives it.
+On the stitched netlist that check failed from cycle 16 in every run, because each ``scan_out`` follows the last flop of its chain, so it was taken out and the chains are left to the scan shift check.
+``make bist-netlist-bad`` sticks bit 5 of the read data at 0, first in the single-port SRAM core model and then in the two-port one.
+Each case must fail in exactly the memories built on that core, and together the two cases clear each of the 18 pass bits once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL
+     - Final netlist
+   * - Control outputs known after reset, resets together
+     - pass
+     - pass
+   * - Control outputs known after reset, resets one after another
+     - pass
+     - pass
+   * - Memory BIST, BIST_RESULT
+     - 0x07FFFF, 18 of 18 pass
+     - 0x07FFFF, 18 of 18 pass
+   * - Stuck data bit, single-port core
+     -
+     - memories 2, 3, 6, 7, 10, 11, 14, 15 and 16 fail
+   * - Stuck data bit, two-port core
+     -
+     - memories 0, 1, 4, 5, 8, 9, 12, 13 and 17 fail
+
+The BIST result rests on the kit's functional SRAM models, so it shows the BIST logic and its connections to the macros, and not the macros' own bit cells.
+The netlist BIST run covers 143 us of simulated time.
+
 Surviving mutants
 -----------------
 
