@@ -91,3 +91,6 @@ define simulate_gates
 poppy sim --threads $(NETSIM_THREADS) --build-threads $(NETSIM_THREADS) --timescale 1ns/1ps \
   -DFUNCTIONAL -DUNIT_DELAY= -nospecify -f $(1) --top $(2) $(3) > $(4) 2>&1
 endef
+
+# scan shift check, four states, kit cell models without timing
+SCAN_SIMULATE = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify
