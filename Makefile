@@ -72,7 +72,7 @@ $(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb $(call stamp,$(PLANE)/stamps/3_pdn,
 $(PLANE)/4_scan.odb: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/4_scan,$(PLANE_SDC) flow/plane/scan.tcl flow/common/scan_swap.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/scan.tcl,4_scan)
 
-$(PLANE)/5_place.odb: $(PLANE)/4_scan.odb $(call stamp,$(PLANE)/stamps/5_place,$(PLANE_SDC) flow/plane/place.tcl flow/common/scan_stitch.tcl flow/common/gates.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/5_place.odb: $(PLANE)/4_scan.odb $(call stamp,$(PLANE)/stamps/5_place,$(PLANE_SDC) flow/plane/place.tcl flow/common/scan_stitch.tcl flow/common/trace.tcl flow/common/gates.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/place.tcl,5_place)
 	grep -E '^(wns|tns|worst slack|scan chain)' $(PLANE)/logs/5_place.log
 
@@ -174,6 +174,24 @@ signoff-top: gds-top views-plane
 	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
 	signoff run signoff/btt_top.toml --out $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
+# The whole sign-off: both levels rebuilt to GDS, the sign-off command on each with the
+# record renewed, and the project's own checks. Every step runs even when an earlier one
+# fails, and the summary lists each.
+SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-scan netlist-sim
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+
+.PHONY: signoff
+signoff:
+	mkdir -p $(BUILD)/signoff_logs
+	: > $(SIGNOFF_SUMMARY)
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record > $(BUILD)/signoff_logs/$$step.log 2>&1; \
+	  then echo "PASS $$step"; else echo "FAIL $$step (log $(BUILD)/signoff_logs/$$step.log)"; fi | tee -a $(SIGNOFF_SUMMARY); \
+	done
+	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-plane.log $(BUILD)/signoff_logs/signoff-top.log | tee -a $(SIGNOFF_SUMMARY) || true
+	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -eq 2
+
 equivalence-plane: $(PLANE)/5_place.odb
 	$(call equivalence,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE)/5_place.v,$(PLANE_LIBS))
 
@@ -190,7 +208,7 @@ $(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,$(TOP)/stamps/3_pdn,$(TOP_
 $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(call stamp,$(TOP)/stamps/4_scan,$(TOP_SDC) flow/top/scan.tcl flow/common/scan_swap.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/scan.tcl,4_scan)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(call stamp,$(TOP)/stamps/5_place,$(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/gates.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(call stamp,$(TOP)/stamps/5_place,$(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/trace.tcl flow/common/gates.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/place.tcl,5_place)
 	grep -E '^(wns|tns|worst slack|scan chain)' $(TOP)/logs/5_place.log
 
@@ -258,17 +276,21 @@ check-floorplan-top: place-top
 	  CHECK_LEFS="$(TOP_LEFS)" $(FLOORPLAN_CHECK)
 
 # The bad floorplans must fail the check, and for exactly the reasons listed beside them.
-check-floorplan-bad: $(PLANE)/btt_plane.lef
+check-floorplan-bad: $(PLANE)/btt_plane.lef $(TOP)/5_place.def
 	mkdir -p $(BUILD)
 	$(call expect_misses,plane,tests/cases/floorplan_bad.def,$(PLANE_LEFS),tests/cases/floorplan_bad.expected)
 	$(call expect_misses,top,tests/cases/floorplan_bad_top.def,$(TOP_LEFS),tests/cases/floorplan_bad_top.expected)
+	CHECK_LEFS="$(TOP_LEFS)" BAD_INPUT=$(TOP)/5_place.def BAD_OUTPUT=$(BUILD)/scan_lockup_bad.def \
+	  openroad -no_splash -no_init -exit tests/cases/scan_lockup_bad.tcl > $(BUILD)/scan_lockup_bypass.log 2>&1 \
+	  || { tail -20 $(BUILD)/scan_lockup_bypass.log; false; }
+	$(call expect_misses,top,$(BUILD)/scan_lockup_bad.def,$(TOP_LEFS),tests/cases/scan_lockup_bad.expected)
 
 # arguments: level, DEF, LEF files, list of the checks that must fail
 define expect_misses
 CHECK_LEVEL=$(1) CHECK_FLOORPLAN=$(2) CHECK_PLACED=$(2) CHECK_LEFS="$(3)" $(FLOORPLAN_CHECK) \
-  > $(BUILD)/check_floorplan_bad_$(1).log 2>&1 \
-  && { cat $(BUILD)/check_floorplan_bad_$(1).log; echo "the check passed $(2)"; exit 1; } || true
-diff <(grep -o '^FAIL [a-z_0-9]*' $(BUILD)/check_floorplan_bad_$(1).log | sort -u) $(4)
+  > $(BUILD)/$(notdir $(basename $(4))).log 2>&1 \
+  && { cat $(BUILD)/$(notdir $(basename $(4))).log; echo "the check passed $(2)"; exit 1; } || true
+diff <(grep -o '^FAIL [a-z_0-9]*' $(BUILD)/$(notdir $(basename $(4))).log | sort -u) $(4)
 endef
 
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -no_init -exit flow/common/picture.tcl
@@ -394,3 +416,75 @@ bist-netlist-bad: $(NETSIM)/gate_bist.f
 	  ! grep -qx 'BIST PASS 18 of 18 memories' $$log || { echo "BIST passed a stuck bit in $$core"; exit 1; }; \
 	  grep -qxF -f tests/cases/bist_stuck_bit_$$core.expected $$log || exit 1; \
 	done
+
+.PHONY: check-scan check-scan-plane check-scan-top check-scan-bad
+
+# scan shift through every chain of the final netlists, the top's flat with its partitions
+SCAN := $(BUILD)/scan_check
+SCAN_SEED ?= 1
+SCAN_TRACE = openroad -no_splash -no_init -exit scripts/scan_chains.tcl
+SCAN_SRAM := $(KIT)/sg13g2_sram/verilog
+SCAN_CELLS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(SCAN_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SCAN_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SCAN_PLANE_MODELS := $(SCAN_CELLS) $(foreach memory,$(PLANE_MEMORIES),$(SCAN_SRAM)/$(memory).v)
+SCAN_TOP_MODELS := $(SCAN_PLANE_MODELS) $(foreach memory,$(TOP_MEMORIES),$(SCAN_SRAM)/$(memory).v)
+
+# a clock's period in a level's shift constraints
+# arguments: level, clock
+shift_period = $(shell sed -n 's/^create_clock -name $(2) -period \([0-9.]*\) .*/\1/p' constraints/$(1)/shift.sdc)
+
+# Both logs must end on their pass line. A tool that stops early leaves none.
+SCAN_VERDICT = awk '/^SCAN (CHAINS )?PASS$$/ {passes++} /^SCAN (CHAINS )?FAIL/ {bad = 1} \
+  END {if (bad || passes != ARGC - 1) {print "scan check failed"; exit 1} print "scan check passed"}'
+
+# chain trace of one netlist
+# arguments: level, folder, netlist, layout log, further settings
+define scan_trace
+mkdir -p $(2)
+CHAIN_LEVEL=$(1) CHAIN_NETLIST=$(3) CHAIN_LOG=$(4) CHAIN_LIST=$(2)/chains.txt CHAIN_EXPECTED=$(2)/expected.txt $(5) \
+  $(SCAN_TRACE) > $(2)/trace.log 2>&1 || echo "SCAN CHAINS FAIL exit $$?" >> $(2)/trace.log
+grep -E '^(FAIL|chain|scan flops|SCAN)' $(2)/trace.log
+endef
+
+# shift simulation of one netlist
+# arguments: folder, netlists, models, defines and timing
+define scan_simulate
+printf '%s\n' $(3) $(2) tb/scan_shift_tb.sv > $(1)/sources.f
+$(SCAN_SIMULATE) $(4) -f $(1)/sources.f --top scan_shift_tb +chains=$(1)/expected.txt +seed=$(SCAN_SEED) \
+  > $(1)/shift.log 2>&1 || echo "SCAN FAIL simulator exit $$?" >> $(1)/shift.log
+grep -E '^(MISMATCH|chain|SCAN)' $(1)/shift.log
+endef
+
+check-scan: check-scan-plane check-scan-top
+
+check-scan-plane: $(PLANE)/6_final.v
+	$(call scan_trace,plane,$(SCAN)/plane,$(PLANE)/6_final.v,$(PLANE)/logs/5_place.log)
+	$(call scan_simulate,$(SCAN)/plane,$(PLANE)/6_final.v,$(SCAN_PLANE_MODELS),+period_ns=$(call shift_period,btt_plane,clk))
+	$(SCAN_VERDICT) $(SCAN)/plane/trace.log $(SCAN)/plane/shift.log
+
+# The top's trace enters each partition by its pins and takes that chain from the
+# partition's own list, so the partition goes first.
+check-scan-top: check-scan-plane $(TOP)/6_final.v $(PLANE_VIEWS)/btt_plane.lef
+	$(call scan_trace,top,$(SCAN)/top,$(TOP)/6_final.v,$(TOP)/logs/5_place.log, \
+	  CHAIN_PARTITION_LEF=$(PLANE_VIEWS)/btt_plane.lef CHAIN_PARTITION_LIST=$(SCAN)/plane/chains.txt \
+	  CHAIN_PARTITION_LOG=$(PLANE)/logs/5_place.log)
+	$(call scan_simulate,$(SCAN)/top,$(PLANE)/6_final.v $(TOP)/6_final.v,$(SCAN_TOP_MODELS),-DSCAN_TOP \
+	  +period_ns=$(call shift_period,btt_top,clk) +aclk_period_ns=$(call shift_period,btt_top,aclk) \
+	  +tck_period_ns=$(call shift_period,btt_top,tck))
+	$(SCAN_VERDICT) $(SCAN)/top/trace.log $(SCAN)/top/shift.log
+
+# A partition netlist with two scan inputs swapped and one left open must fail both the
+# trace and the simulation, on exactly the chains and reasons listed beside the case.
+check-scan-bad: check-scan-plane
+	mkdir -p $(SCAN)/bad
+	BAD_NETLIST_IN=$(PLANE)/6_final.v BAD_CHAIN_LIST=$(SCAN)/plane/chains.txt BAD_NETLIST_OUT=$(SCAN)/bad/btt_plane.v \
+	  openroad -no_splash -no_init -exit tests/cases/scan_bad_plane.tcl > $(SCAN)/bad/netlist.log 2>&1 \
+	  || { tail -20 $(SCAN)/bad/netlist.log; false; }
+	$(call scan_trace,plane,$(SCAN)/bad,$(SCAN)/bad/btt_plane.v,$(PLANE)/logs/5_place.log)
+	$(call scan_simulate,$(SCAN)/bad,$(SCAN)/bad/btt_plane.v,$(SCAN_PLANE_MODELS),+period_ns=$(call shift_period,btt_plane,clk))
+	$(SCAN_VERDICT) $(SCAN)/bad/trace.log $(SCAN)/bad/shift.log \
+	  && { echo "the check passed a netlist with broken chains"; exit 1; } || true
+	{ grep -oE '^FAIL [a-z_]+( chain [0-9]+)?' $(SCAN)/bad/trace.log; \
+	  sed -nE 's/^chain ([0-9]+): length .* ([1-9][0-9]*) mismatches$$/mismatch chain \1/p' $(SCAN)/bad/shift.log; } \
+	  | LC_ALL=C sort -u > $(SCAN)/bad/reasons.txt
+	diff $(SCAN)/bad/reasons.txt tests/cases/scan_bad_plane.expected

@@ -2,6 +2,7 @@
 # and scan targets of the plan. Every line of the result starts with PASS or FAIL; the
 # script exits with 1 if any target is missed and with an error if it cannot check.
 source flow/common/kit.tcl
+source flow/common/trace.tcl
 set level $::env(CHECK_LEVEL)
 source flow/$level/settings.tcl
 
@@ -394,6 +395,8 @@ proc chain_loads {net} {
       lappend loads $inst
     } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $pin eq "A"} {
       lappend loads {*}[chain_loads [[$inst findITerm X] getNet]]
+    } elseif {[[$inst getMaster] getName] eq $::lockup_master && $pin eq "D"} {
+      lappend loads $inst
     }
   }
   return $loads
@@ -421,6 +424,7 @@ if {$scan_chains == 0} {
 } else {
   set lengths {}
   set broken {}
+  set unlatched {}
   set seen 0
   set heads {}
   if {[llength $scan_chain_sources] == 0} {
@@ -442,6 +446,8 @@ if {$scan_chains == 0} {
       set net NULL
     }
     set length 0
+    set clock ""
+    set latched 0
     while {$net ne "NULL"} {
       if {[reaches_port $net "scan_out\[$chain\]"]} {
         break
@@ -451,8 +457,21 @@ if {$scan_chains == 0} {
         lappend broken "$chain after $length flops"
         break
       }
+      set inst [lindex $next 0]
+      set net [[$inst findITerm Q] getNet]
+      if {[[$inst getMaster] getName] eq $lockup_master} {
+        set latched 1
+        continue
+      }
       incr length
-      set net [[[lindex $next 0] findITerm Q] getNet]
+
+      # a change of clock along the chain needs a lockup latch
+      set port [clock_port [$inst findITerm CLK]]
+      if {$clock ne "" && $port ne $clock && !$latched} {
+        lappend unlatched "$chain at [$inst getName] ($clock to $port)"
+      }
+      set clock $port
+      set latched 0
     }
     if {$net eq "NULL"} {
       lappend broken "$chain at its input"
@@ -463,6 +482,8 @@ if {$scan_chains == 0} {
   set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
   result [expr {[llength $broken] == 0 && $seen == $flops && $spread <= 1}] scan_chains \
     "$flops scan flops, chains of $lengths, broken: $broken"
+  result [expr {[llength $unlatched] == 0}] scan_lockup \
+    "clock changes without a lockup latch: [llength $unlatched] [lrange $unlatched 0 3]"
 }
 
 if {$failures > 0} {

@@ -36,6 +36,11 @@ set scan_twins {
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# lockup latch between the clocks of a chain, its reset tied off
+set lockup_master sg13g2_dllrq_1
+set lockup_tie sg13g2_tiehi
+set lockup_tie_pin L_HI
+
 set site CoreSite
 set row_height 3.78
 set site_width 0.48

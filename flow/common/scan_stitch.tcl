@@ -1,7 +1,9 @@
 # Chains by location: the scan flops are cut into vertical slices of equal count, one chain
 # each, and every slice is walked in bands of rows from the south edge up, turning at the
 # end of each band. A chain starts at its scan_in port, or where the level's settings name
-# a partition's scan output, and ends at its scan_out port.
+# a partition's scan output, and ends at its scan_out port. Within a chain the flops of one
+# clock follow those of the other, with a lockup latch between them.
+source flow/common/trace.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round($scan_band_height * $dbu)}]
@@ -58,6 +60,27 @@ proc drop_unloaded {net} {
   }
 }
 
+# A lockup latch holds the last bit of one clock's segment through the high phase of its
+# clock, so that the next clock's first flop takes it a half period later whatever the
+# skew between the two trees.
+proc lockup_latch {block name data clock location} {
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster $::lockup_master] $name]
+  set tie [odb::dbInst_create $block [$db findMaster $::lockup_tie] ${name}_tie]
+  set high [odb::dbNet_create $block ${name}_reset_b]
+  [$tie findITerm $::lockup_tie_pin] connect $high
+  [$latch findITerm RESET_B] connect $high
+  [$latch findITerm D] connect $data
+  [$latch findITerm GATE_N] connect $clock
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  foreach inst [list $latch $tie] {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+  }
+  return $output
+}
+
 set heads {}
 if {[llength $scan_chain_sources] == 0} {
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -105,9 +128,44 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set slice [lsort -integer -index 1 $slice]
   set slice [lsort -integer -index 0 $slice]
 
-  set previous [lindex $heads $chain]
+  # one clock after the other, the clock with the most flops first
+  set domains [dict create]
   foreach flop $slice {
     set inst [lindex $flop 2]
+    set port [clock_port [$inst findITerm CLK]]
+    if {$port eq ""} {
+      error "no clock port found for [$inst getName]"
+    }
+    dict lappend domains $port $flop
+  }
+  set sizes {}
+  dict for {port members} $domains {
+    lappend sizes [list [llength $members] $port]
+  }
+  set order {}
+  foreach size [lsort -integer -decreasing -index 0 $sizes] {
+    lappend order [lindex $size 1]
+  }
+  set slice {}
+  set latches 0
+  foreach domain $order {
+    if {[llength $slice] > 0} {
+      lappend slice [list lockup]
+    }
+    lappend slice {*}[dict get $domains $domain]
+  }
+
+  set previous [lindex $heads $chain]
+  set last NULL
+  foreach flop $slice {
+    if {[lindex $flop 0] eq "lockup"} {
+      set previous [lockup_latch $block scan_lockup_${chain}_$latches $previous \
+        [[$last findITerm CLK] getNet] [$last getLocation]]
+      incr latches
+      continue
+    }
+    set inst [lindex $flop 2]
+    set last $inst
     set input [$inst findITerm SCD]
     $input disconnect
     $input connect $previous
@@ -126,5 +184,5 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   if {$tied ne "NULL"} {
     drop_unloaded $tied
   }
-  puts "scan chain $chain: [llength $slice] flops"
+  puts "scan chain $chain: [expr {[llength $slice] - $latches}] flops, clocks $order, $latches lockup latches"
 }
