@@ -113,6 +113,40 @@ Each case must fail in exactly the memories built on that core, and together the
 The BIST result rests on the kit's functional SRAM models, so it shows the BIST logic and its connections to the macros, and not the macros' own bit cells.
 The netlist BIST run covers 143 us of simulated time.
 
+Scan shift
+----------
+
+The chains are checked on the final netlists by ``make check-scan``.
+A trace (``scripts/scan_chains.tcl``) follows each chain from its ``scan_in`` port through buffers, inverters, lockup latches and, at the top, the partitions' own chains, to its ``scan_out`` port.
+It fails where a chain stops, forks or ends on another port, where its length differs from the one that the layout stage reported, where a scan flop is in no chain, or where a flop's clock cannot be traced to a port.
+The testbench (``tb/scan_shift_tb.sv``) then holds ``test_mode`` and ``scan_en`` high with every reset inactive, runs the clocks at the shift constraints' period, and shifts a random stream 64 bits longer than the longest chain through all chains at once.
+Each bit must appear at ``scan_out`` exactly the chain's length later, and a loaded pattern must come out again after the clocks stop for eight cycles.
+The run is in four states, so an unknown bit after the first pass fails too.
+The netlist runs without delays, so the check covers order and connection, and shift timing is left to the sign-off's shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Length
+     - Bits compared per chain
+     - Mismatches
+   * - ``btt_plane``
+     - 4
+     - 1051
+     - 2166
+     - 0
+   * - ``btt_top``, flat
+     - 8
+     - 2760 and 2761 (two partition chains and 658 or 659 of the top's flops)
+     - 5585 and 5586
+     - 0
+
+Chains 0 and 1 of the top pass from ``clk`` to ``aclk`` flops (89 and 20 of them) through one lockup latch each.
+``make check-scan-bad`` swaps two scan inputs and leaves a third open in a copy of the partition's netlist, and must fail the trace and the simulation on exactly chains 0, 1 and 2.
+The floorplan check's own failing case bypasses the top's lockup latches and must fail on the two clock changes.
+
 Surviving mutants
 -----------------
 
