@@ -88,7 +88,9 @@ foreach net_name {VDD VSS} kind {POWER GROUND} {
   # north ring: the highest TopMetal2 wire of the net
   set ring [lindex [lsort -command {apply {{a b} {expr {[$b yMin] - [$a yMin]}}}} $boxes] 0]
   foreach share {0.1667 0.5 0.8333} {
-    set x [expr {round($die_width * $share * $dbu)}]
+    # on the 5 nm drawing grid, which the pin's edges must keep too
+    set grid [expr {2 * [$tech getManufacturingGrid]}]
+    set x [expr {round($die_width * $share * $dbu / $grid) * $grid}]
     set pin [odb::dbBPin_create $bterm]
     odb::dbBox_create $pin $top_layer [expr {$x - $half}] [$ring yMin] [expr {$x + $half}] [$ring yMax]
     $pin setPlacementStatus FIRM
