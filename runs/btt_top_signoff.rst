@@ -47,5 +47,7 @@ The top's TopMetal2 straps run east and west, as the partitions' TopMetal1 strap
 The north ring therefore reaches the straps only through the 10 um TopMetal1 ring on the west edge, about 2 ohms from the north edge to the band, and one 5 um strap in the channel, which stops short of the VDD ring.
 Most of the north taps' current thus flows west along the ring and down the west edge, and the band's east end is fed along 3.6 mm of 4 um straps.
 
-The fix is a change of the grid at both levels: TopMetal2 straps running north and south over the partitions, from the north ring down through the band, with the partitions' TopMetal1 straps turned east and west so that each crossing gets a via stack.
-That changes the partition's layout and needs both whole runs again, so it is open in ``signoff/pending`` with the figures above.
+In silicon the partitions' own TopMetal1 straps, which are their supply pins and run the full height of each partition, join the top's TopMetal2 straps at every crossing and carry current north to south.
+The drop analysis sees a partition as its abstract, whose pins sink current and conduct nothing, so that path is missing from the figures above.
+The planned fix keeps the plan's grid: the partition's abstract leaves TopMetal1 open over its supply straps, and the top lays its own TopMetal1 over them, continued through the north margin to the ring and down through the band and the west leg, so that the same metal is modelled at the top.
+That changes the top's floorplan inputs and needs its whole run again, so the miss is open in ``signoff/pending`` with the figures above.
