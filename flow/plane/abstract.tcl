@@ -7,3 +7,5 @@ source flow/common/open.tcl
 
 # abstract for the top: pins, supply straps and blockages of the floorplan
 write_abstract_lef -bloat_occupied_layers $build/$design.lef
+source flow/plane/abstract_straps.tcl
+open_supply_straps $build/$design.lef

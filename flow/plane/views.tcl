@@ -13,6 +13,8 @@ if {$view eq "layout"} {
 
   # abstract, netlist and constraints
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  source flow/plane/abstract_straps.tcl
+  open_supply_straps $views/$design.lef
   write_verilog -remove_cells $fill_cells $views/$design.v
   write_sdc $views/$design.sdc
 

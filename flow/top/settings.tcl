@@ -49,9 +49,8 @@ set signal_layer_max TopMetal1
 # power grid
 set supply_pin_layer TopMetal2
 set rail_width 0.44
-set strap1_width 4.0
-set strap1_pitch 100.0
-set strap1_offset 40.0
+# The top's TopMetal1 straps follow the partitions' own, found from their pins.
+set partition_strap_reach 20.0
 set strap2_width 4.0
 set strap2_pitch 60.0
 set strap2_offset 20.0
