@@ -76,7 +76,7 @@ $(PLANE)/5_place.odb: $(PLANE)/4_scan.odb $(call stamp,$(PLANE)/stamps/5_place,$
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/place.tcl,5_place)
 	grep -E '^(wns|tns|worst slack|scan chain)' $(PLANE)/logs/5_place.log
 
-$(PLANE)/btt_plane.lef: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/abstract,flow/plane/abstract.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/btt_plane.lef: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/abstract,flow/plane/abstract.tcl flow/plane/abstract_straps.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/abstract.tcl,abstract)
 
 $(PLANE)/btt_plane_slow.lib: $(PLANE)/5_place.odb $(call stamp,$(PLANE)/stamps/timing_model,$(PLANE_SDC) flow/plane/timing_model.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
@@ -120,7 +120,7 @@ $(PLANE)/6_final.gds: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/6_final_
 
 # hand-off views, each timing corner in a session of its own
 PLANE_VIEWS := $(PLANE)/views
-PLANE_VIEW_FLOW := flow/plane/views.tcl $(PLANE_LATE_FLOW)
+PLANE_VIEW_FLOW := flow/plane/views.tcl flow/plane/abstract_straps.tcl $(PLANE_LATE_FLOW)
 
 $(PLANE_VIEWS)/btt_plane.lef: export FLOW_VIEW := layout
 $(PLANE_VIEWS)/btt_plane.lef: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_layout,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
@@ -177,7 +177,7 @@ signoff-top: gds-top views-plane
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each with the
 # record renewed, and the project's own checks. Every step runs even when an earlier one
 # fails, and the summary lists each.
-SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-scan netlist-sim
+SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat check-scan netlist-sim
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff
@@ -488,3 +488,78 @@ check-scan-bad: check-scan-plane
 	  sed -nE 's/^chain ([0-9]+): length .* ([1-9][0-9]*) mismatches$$/mismatch chain \1/p' $(SCAN)/bad/shift.log; } \
 	  | LC_ALL=C sort -u > $(SCAN)/bad/reasons.txt
 	diff $(SCAN)/bad/reasons.txt tests/cases/scan_bad_plane.expected
+
+# flat timing across the hierarchy, and the clock trees of the top and of the flat design
+FLAT := $(BUILD)/flat
+FLAT_TIMING = sta -no_splash -no_init -exit scripts/flat_timing.tcl
+FLAT_CLOCK_TREE_CHECK = sta -no_splash -no_init -exit scripts/clock_tree.tcl
+TOP_MODES := func shift bist
+TOP_CORNERS := slow fast
+FLAT_INPUTS = CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_PLANE_NETLIST=$(PLANE)/6_final.v \
+  CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane
+
+.PHONY: check-flat check-flat-timing check-flat-timing-bad check-clock-tree-top check-clock-tree-flat \
+  check-clock-tree-bad-top
+
+check-flat: check-flat-timing check-clock-tree-top check-clock-tree-flat
+
+# One session for each mode and corner, the three modes of a corner side by side. The
+# summary fails on a session that failed or left no result.
+check-flat-timing: gds-top views-plane
+	mkdir -p $(FLAT)
+	rm -f $(FLAT)/timing_*
+	for corner in $(TOP_CORNERS); do \
+	  start=$$(date +%s); \
+	  for mode in $(TOP_MODES); do \
+	    $(FLAT_INPUTS) CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SDC=constraints/btt_top/$$mode.sdc \
+	      CHECK_REPORT=$(FLAT)/timing_$${mode}_$$corner.rpt $(FLAT_TIMING) > $(FLAT)/timing_$${mode}_$$corner.log 2>&1 & \
+	  done; \
+	  wait; \
+	  echo "corner $$corner: $$(( $$(date +%s) - start )) s"; \
+	done
+	CHECK_SUMMARY="$(foreach corner,$(TOP_CORNERS),$(foreach mode,$(TOP_MODES),$(FLAT)/timing_$(mode)_$(corner).rpt))" \
+	  CHECK_RECORD=runs/signoff.csv CHECK_REPORT=$(FLAT)/timing.rpt $(FLAT_TIMING)
+
+# A core clock of 7.0 ns must fail flat timing.
+check-flat-timing-bad: gds-top views-plane
+	mkdir -p $(FLAT)
+	$(FLAT_INPUTS) CHECK_MODE=func CHECK_CORNER=slow CHECK_SDC=tests/cases/flat_clock_fast.sdc \
+	  CHECK_REPORT=$(FLAT)/timing_bad.rpt $(FLAT_TIMING) > $(FLAT)/timing_bad.log 2>&1 \
+	  && { tail -5 $(FLAT)/timing_bad.log; echo "flat timing passed a core clock of 7.0 ns"; exit 1; } || true
+	grep '^FAIL flat_timing func slow: setup slack' $(FLAT)/timing_bad.log
+
+# the top's tree on the partition's timing views, every clock at both corners
+check-clock-tree-top: gds-top views-plane
+	mkdir -p $(FLAT)
+	status=0; for mode in $(TOP_MODES); do \
+	  CHECK_LEVEL=top CHECK_MODE=$$mode CHECK_CLOCK="clk aclk tck" CHECK_CORNERS="$(TOP_CORNERS)" \
+	    CHECK_DEF=$(TOP)/6_final.def CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SDC=constraints/btt_top/$$mode.sdc \
+	    CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_REPORT=$(FLAT)/clock_tree_top_$$mode.rpt $(CLOCK_TREE_CHECK) \
+	    > $(FLAT)/clock_tree_top_$$mode.log 2>&1 || status=1; \
+	  tail -1 $(FLAT)/clock_tree_top_$$mode.log; \
+	done; exit $$status
+
+# The whole tree down to the partitions' registers, one session for each mode and
+# corner, the three modes of a corner side by side.
+check-clock-tree-flat: gds-top views-plane
+	mkdir -p $(FLAT)
+	status=0; for corner in $(TOP_CORNERS); do \
+	  pids=""; for mode in $(TOP_MODES); do \
+	    CHECK_LEVEL=flat CHECK_MODE=$$mode CHECK_CLOCK="clk aclk tck" CHECK_CORNERS=$$corner \
+	      CHECK_SDC=constraints/btt_top/$$mode.sdc $(FLAT_INPUTS) CHECK_REPORT=$(FLAT)/clock_tree_flat_$${mode}_$$corner.rpt \
+	      $(FLAT_CLOCK_TREE_CHECK) > $(FLAT)/clock_tree_flat_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for mode in $(TOP_MODES); do echo "$$corner: $$(tail -1 $(FLAT)/clock_tree_flat_$${mode}_$$corner.log)"; done; \
+	done; exit $$status
+
+# A clock-path limit that no tree meets must fail the check at the top too.
+check-clock-tree-bad-top: gds-top views-plane
+	mkdir -p $(FLAT)
+	CHECK_LEVEL=top CHECK_MODE=func CHECK_CLOCK=clk CHECK_CORNERS="$(TOP_CORNERS)" CHECK_DEF=$(TOP)/6_final.def \
+	  CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SDC="constraints/btt_top/func.sdc tests/cases/clock_slew_tight.sdc" \
+	  CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_REPORT=$(FLAT)/clock_tree_bad_top.rpt $(CLOCK_TREE_CHECK) \
+	  > $(FLAT)/clock_tree_bad_top.log 2>&1 \
+	  && { tail -5 $(FLAT)/clock_tree_bad_top.log; echo "the check passed a clock-path limit of 20 ps"; exit 1; } || true
+	grep -q '^FAIL clock_tree func' $(FLAT)/clock_tree_bad_top.log
+	grep -c '^FAIL slew' $(FLAT)/clock_tree_bad_top.log

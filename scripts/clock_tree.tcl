@@ -1,7 +1,19 @@
 source flow/common/kit.tcl
-source flow/$::env(CHECK_LEVEL)/settings.tcl
+set level $::env(CHECK_LEVEL)
+if {$level eq "flat"} {
+  source flow/plane/settings.tcl
+  set memories $macro_masters
+  source flow/top/settings.tcl
+  lappend memories {*}$macro_masters
+} else {
+  source flow/$level/settings.tcl
+  set memories $macro_masters
+}
 set mode $::env(CHECK_MODE)
 set corners {slow typ fast}
+if {[info exists ::env(CHECK_CORNERS)]} {
+  set corners $::env(CHECK_CORNERS)
+}
 set report [open $::env(CHECK_REPORT) w]
 
 proc say {line} {
@@ -16,16 +28,33 @@ array set memory_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_
 define_corners {*}$corners
 foreach corner $corners {
   read_liberty -corner $corner [string map [list slow_1p08V_125C $cell_corner($corner)] $cell_lib]
-  foreach master $macro_masters {
+  foreach master $memories {
     read_liberty -corner $corner [string map [list slow_1p08V_125C $memory_corner($corner)] [sram_lib $master]]
   }
+  if {$level eq "top"} {
+    read_liberty -corner $corner $::env(CHECK_VIEWS)/${partition_master}_$corner.lib
+  }
 }
-read_lef $tech_lef
-read_lef $cell_lef
-foreach master $macro_masters {
-  read_lef [sram_lef $master]
+
+# layout or netlists
+# A level is read from its DEF, the partition by its abstract at the top. Flat, both
+# levels come from their netlists, since the parasitics of each partition copy are
+# read under its instance path.
+if {$level eq "flat"} {
+  read_verilog $::env(CHECK_PLANE_NETLIST)
+  read_verilog $::env(CHECK_TOP_NETLIST)
+  link_design $design
+} else {
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach master $memories {
+    read_lef [sram_lef $master]
+  }
+  if {$level eq "top"} {
+    read_lef $::env(CHECK_VIEWS)/$partition_master.lef
+  }
+  read_def $::env(CHECK_DEF)
 }
-read_def $::env(CHECK_DEF)
 
 # The SDC's clock-path slew limits are caught as the SDC sets them.
 set clock_path_limits {}
@@ -45,71 +74,114 @@ set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {
   read_sdc $sdc
 }
-foreach corner $corners {
-  read_spef -corner $corner $::env(CHECK_SPEF)_$corner.spef
+
+# parasitics
+# Flat, a session takes one corner and reads its files without -corner. With -corner,
+# each file replaced the one before it, and the top's clock nets lost their parasitics.
+set copies {}
+if {$level eq "flat"} {
+  if {[llength $corners] != 1} {
+    error "flat, a session takes one corner, not $corners"
+  }
+  set copies [get_cells -filter "ref_name == $partition_master" *]
+  if {[llength $copies] == 0} {
+    error "no instance of $partition_master in $design"
+  }
+  read_spef $::env(CHECK_SPEF)_$corners.spef
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(CHECK_PLANE_SPEF)_$corners.spef
+  }
+} else {
+  foreach corner $corners {
+    read_spef -corner $corner $::env(CHECK_SPEF)_$corner.spef
+  }
 }
 
 # tree by level
-# Level 0 is the net of the clock port. Every buffer, inverter or clock gate on the way
-# opens the next level, and every other clock pin is a sink of the level it is on.
-set block [ord::get_db_block]
-set clock_port [$block findBTerm $::env(CHECK_CLOCK)]
-if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-  error "no clock port $::env(CHECK_CLOCK)"
-}
-set nets [list [list 0 [$clock_port getNet]]]
-set tree_pins {}
-set sinks {}
-set depth 0
-while {[llength $nets] > 0} {
-  set nets [lassign $nets entry]
-  lassign $entry level net
-  set depth [expr {max($depth, $level)}]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    dict lappend tree_pins $level $name
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    if {[regexp {_(buf|inv|[a-z]*lgcp)_} [$master getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [list [expr {$level + 1}] [$output getNet]]
-        }
+# Level 0 is the net of the clock port. Every cell that passes the clock on, such as a
+# buffer, an inverter, a clock gate or a mux, opens the next level, and every other
+# clock pin is a sink of the level it is on. The walk follows the timing graph, which
+# runs through the partition boundaries when the design is read flat.
+proc loads_of {pin} {
+  set loads {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "wire"} {
+        lappend loads [$edge to_pin]
       }
-    } else {
-      dict lappend sinks $level $name
     }
+    $edges finish
   }
+  return $loads
 }
-set pin_count [tcl::mathop::+ {*}[lmap {level pins} $tree_pins {llength $pins}]]
-set sink_count [tcl::mathop::+ {*}[lmap {level pins} $sinks {llength $pins}]]
-if {$sink_count == 0} {
-  error "the clock reaches no sink"
+
+proc outputs_of {pin} {
+  set outputs {}
+  foreach vertex [$pin vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq "combinational" && ![$edge is_disabled_constant]} {
+        lappend outputs [$edge to_pin]
+      }
+    }
+    $edges finish
+  }
+  return [lsort -unique $outputs]
+}
+
+# The group of a sink: its kind, and the partition copy that holds it when flat.
+proc sink_group {pin} {
+  set instance [$pin instance]
+  set top [sta::top_instance]
+  set holder $instance
+  while {[$holder parent] ne $top} {
+    set holder [$holder parent]
+  }
+  set region $::design
+  if {$holder ne $instance} {
+    set region [get_full_name $holder]
+  }
+  set cell [[$instance cell] name]
+  if {[info exists ::partition_master] && $cell eq $::partition_master} {
+    return "partition clock pins"
+  } elseif {$cell in $::memories} {
+    return "memories, $region"
+  }
+  return "registers, $region"
 }
 
 # worst slew and late arrival of a rising clock edge, at one corner
 proc slew_at {pin corner} {
-  set vertex [lindex [[get_pins $pin] vertices] 0]
+  set vertex [lindex [$pin vertices] 0]
   set scene [list [sta::find_scene $corner]]
-  set worst 0.0
+  set slews {}
   foreach edge {rise fall} {
     set text [sta::Vertex_slew_scenes_string $vertex $edge $scene max 0 4]
     if {[string is double -strict $text]} {
-      set worst [expr {max($worst, $text)}]
+      lappend slews $text
     }
   }
-  return $worst
+  if {[llength $slews] == 0} {
+    error "no slew at [get_full_name $pin] at corner $corner"
+  }
+  return [tcl::mathfunc::max {*}$slews]
 }
 
+# Behind an inverter the rising edge of the clock arrives as a fall.
 proc arrival_at {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
-  if {![regexp {\([^)]+ \^\) r [-0-9.]+:([-0-9.]+)} $text match late]} {
+  if {![regexp {\([^)]+ \^\) r \S+:(\S+) f \S+:(\S+)} $text match rise fall]} {
     return ""
   }
-  return $late
+  foreach late [list $rise $fall] {
+    if {[string is double -strict $late]} {
+      return $late
+    }
+  }
+  return ""
 }
 
 proc spread {values} {
@@ -119,58 +191,135 @@ proc spread {values} {
     [expr {$sum / [llength $values]}] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
-say "mode $mode, clock $::env(CHECK_CLOCK): $pin_count pins in [expr {$depth + 1}] levels, $sink_count sinks"
 if {[llength $clock_path_limits] > 0} {
   set limit [tcl::mathfunc::min {*}$clock_path_limits]
-  say "clock-path slew limit of the SDC: $limit ns"
+  set limit_text "clock-path slew limit of the SDC: $limit ns"
 } else {
   set limit ""
-  say "clock-path slew limit of the SDC: none set"
+  set limit_text "clock-path slew limit of the SDC: none set"
 }
 
 set over 0
-foreach corner $corners {
-  say ""
-  say "corner $corner: late arrival of the rising edge at the pins of each level, in ns"
-  say "level  pins      min      max     mean   spread  sinks  worst slew"
-  set sink_arrivals {}
-  set worst_slew 0.0
-  set worst_pin ""
-  for {set level 0} {$level <= $depth} {incr level} {
-    set level_slew 0.0
-    set arrivals {}
-    set level_sinks [expr {[dict exists $sinks $level] ? [dict get $sinks $level] : {}}]
-    foreach pin [dict get $tree_pins $level] {
-      set slew [slew_at $pin $corner]
-      set level_slew [expr {max($level_slew, $slew)}]
-      if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_pin $pin
-      }
-      if {$limit ne "" && $slew > $limit} {
-        say [format "FAIL slew %s %s %.3f ns over %.3f ns" $corner $pin $slew $limit]
-        incr over
-      }
-      set arrival [arrival_at $pin $corner]
-      if {$arrival eq ""} {
+set first 1
+foreach clock $::env(CHECK_CLOCK) {
+  set port [get_ports -quiet $clock]
+  if {$port eq ""} {
+    error "no clock port $clock"
+  }
+  set tree_pins {}
+  set sinks {}
+  set groups {}
+  set depth 0
+  set drivers [list [list 0 [sta::get_port_pin_error port $port]]]
+  set seen {}
+  while {[llength $drivers] > 0} {
+    set drivers [lassign $drivers entry]
+    lassign $entry tree_level driver
+    set depth [expr {max($depth, $tree_level)}]
+    if {$tree_level > 0} {
+      dict lappend tree_pins $tree_level $driver
+    }
+    foreach load [loads_of $driver] {
+      dict lappend tree_pins $tree_level $load
+      set outputs [outputs_of $load]
+      if {[llength $outputs] == 0} {
+        dict lappend sinks $tree_level $load
+        dict set groups $load [sink_group $load]
         continue
       }
-      lappend arrivals $arrival
-      if {$pin in $level_sinks} {
-        lappend sink_arrivals $arrival
+      foreach output $outputs {
+        if {![dict exists $seen $output]} {
+          dict set seen $output 1
+          lappend drivers [list [expr {$tree_level + 1}] $output]
+        }
       }
     }
-    if {[llength $arrivals] == 0} {
-      say [format "%5d  no arrivals, the clock stops before this level" $level]
-    } else {
-      say [format "%5d %s %6d %11.3f" $level [spread $arrivals] [llength $level_sinks] $level_slew]
+  }
+  if {[dict size $tree_pins] == 0} {
+    error "the clock $clock reaches no pin"
+  }
+  set pin_count [tcl::mathop::+ {*}[lmap {tree_level pins} $tree_pins {llength $pins}]]
+  set sink_count [tcl::mathop::+ {*}[lmap {tree_level pins} $sinks {llength $pins}]]
+  if {$sink_count == 0} {
+    error "the clock $clock reaches no sink"
+  }
+  if {$level eq "flat"} {
+    with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+    if {![string match "*unannotated drivers*" $text]} {
+      error "no report of the nets without parasitics"
+    }
+    set bare [lmap line [split $text \n] {string trim $line}]
+    foreach tree_level [dict keys $tree_pins] {
+      foreach pin [dict get $tree_pins $tree_level] {
+        if {[get_full_name $pin] in $bare} {
+          error "the clock net of [get_full_name $pin] has no parasitics"
+        }
+      }
     }
   }
-  if {[llength $sink_arrivals] == 0} {
-    error "no sink has an arrival at corner $corner"
+
+  if {!$first} {
+    say ""
   }
-  say [format "sinks %s   insertion delay and skew" [spread $sink_arrivals]]
-  say [format "worst slew %.3f ns at %s" $worst_slew $worst_pin]
+  set first 0
+  say "mode $mode, clock $clock: $pin_count pins in [expr {$depth + 1}] levels, $sink_count sinks"
+  say $limit_text
+
+  foreach corner $corners {
+    say ""
+    say "corner $corner: late arrival of the rising edge at the pins of each level, in ns"
+    say "level  pins      min      max     mean   spread  sinks  worst slew"
+    set sink_arrivals {}
+    set group_arrivals {}
+    set worst_slew 0.0
+    set worst_pin ""
+    for {set tree_level 0} {$tree_level <= $depth} {incr tree_level} {
+      set level_slew 0.0
+      set arrivals {}
+      set level_sinks [expr {[dict exists $sinks $tree_level] ? [dict get $sinks $tree_level] : {}}]
+      foreach pin [dict get $tree_pins $tree_level] {
+        set name [get_full_name $pin]
+        set slew [slew_at $pin $corner]
+        set level_slew [expr {max($level_slew, $slew)}]
+        if {$slew > $worst_slew} {
+          set worst_slew $slew
+          set worst_pin $name
+        }
+        if {$limit ne "" && $slew > $limit} {
+          say [format "FAIL slew %s %s %.3f ns over %.3f ns" $corner $name $slew $limit]
+          incr over
+        }
+        set arrival [arrival_at $pin $corner]
+        if {$arrival eq ""} {
+          continue
+        }
+        lappend arrivals $arrival
+        if {[dict exists $groups $pin]} {
+          lappend sink_arrivals $arrival
+          dict lappend group_arrivals [dict get $groups $pin] $arrival
+        }
+      }
+      if {[llength $arrivals] == 0} {
+        say [format "%5d  no arrivals, the clock stops before this level" $tree_level]
+      } else {
+        say [format "%5d %s %6d %11.3f" $tree_level [spread $arrivals] [llength $level_sinks] $level_slew]
+      }
+    }
+    if {[llength $sink_arrivals] == 0} {
+      error "no sink of $clock has an arrival at corner $corner"
+    }
+    say [format "sinks %s   insertion delay and skew" [spread $sink_arrivals]]
+    if {[dict size $group_arrivals] > 1} {
+      foreach group [lsort [dict keys $group_arrivals]] {
+        say [format "      %s   %s" [spread [dict get $group_arrivals $group]] $group]
+      }
+      set register_groups [dict filter $group_arrivals key "registers*"]
+      if {[dict size $register_groups] > 1} {
+        say [format "      %s   registers, all" [spread [concat {*}[dict values $register_groups]]]]
+      }
+    }
+    say [format "worst slew %.3f ns at %s" $worst_slew $worst_pin]
+  }
 }
 
 say ""
