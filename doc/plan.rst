@@ -224,6 +224,8 @@ Power grid and drop
 A partition has Metal5 straps across its memories' Metal4 supply pins and TopMetal1 straps that carry its supply pins, and routes signals on Metal1 to Metal5.
 The top routes signals up to TopMetal1.
 Its grid is TopMetal1 straps (vertical) and TopMetal2 straps (horizontal) with a ring on the north and west edges, joined to each partition's TopMetal1 pins.
+The top's TopMetal1 straps stand in line with the partitions' own, at their width and pitch, and the top lays TopMetal1 over each partition strap, which the partition's abstract leaves open.
+The partitions' straps, which run their full height, then carry current from the north ring to the band and the west leg in the top's drop analysis as they do in silicon (``runs/btt_top_drop.rst``).
 The chip's TopMetal2 grid feeds five taps per rail, three on the north edge near 1/6, 1/2 and 5/6 of the width and two on the west edge beside ``u_plane2`` and ``u_plane3``; these are the top's supply pins and the sources of the drop analysis.
 TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside them for over 50 um.
 
