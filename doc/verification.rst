@@ -147,6 +147,46 @@ Chains 0 and 1 of the top pass from ``clk`` to ``aclk`` flops (89 and 20 of them
 ``make check-scan-bad`` swaps two scan inputs and leaves a third open in a copy of the partition's netlist, and must fail the trace and the simulation on exactly chains 0, 1 and 2.
 The floorplan check's own failing case bypasses the top's lockup latches and must fail on the two clock changes.
 
+Flat timing and clock trees
+---------------------------
+
+The sign-off command times each level on its own, the top with the partition's Liberty views.
+``make check-flat`` times the design flat: the top's and the partition's final netlists, the top's parasitics and the partition's for each of its four copies, in each mode at the slow and fast corners, one session each, with the 5% derate that the sign-off uses.
+It fails on negative slack, an unconstrained endpoint or a constraint that matches nothing, and compares the worst slack ending in each level with that level's recorded sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup (ns)
+     - Hold (ns)
+   * - func, slow
+     - +0.663
+     - +0.150
+   * - shift, slow
+     - +3.640
+     - +0.150
+   * - bist, slow
+     - +0.663
+     - +0.150
+   * - func, fast
+     - +2.695
+     - +0.049
+   * - shift, fast
+     - +6.718
+     - +0.050
+   * - bist, fast
+     - +2.695
+     - +0.049
+
+The worst setup path lies in the partition, 0.129 ns worse than its own sign-off; the partition timed alone in the same timer on the same parasitics gives the same +0.663 ns, so the gap lies between the two timers and their extraction, not in the hierarchy.
+Hold inside the partition is 0.015 ns worse flat than at its sign-off.
+``make check-flat-timing-bad`` times the functional mode with a 7.0 ns core clock and must fail.
+
+The same target measures the clock trees of the top (on the partition's timing views) and flat: insertion delay and skew per group of sinks, and the slew at every pin of each tree, per mode and corner.
+Flat, the 22,042 sinks of ``clk`` are reached between 2.51 and 2.97 ns at the slow corner (0.46 ns apart, top and partition registers together) and between 1.05 and 1.19 ns at the fast corner; the worst slew on the tree is 0.245 ns.
+No constraint of either level limits the slew on clock paths, so the slew check can only fail on a limit given to it, which ``make check-clock-tree-bad`` and ``check-clock-tree-bad-top`` do with 20 ps.
+
 Surviving mutants
 -----------------
 
