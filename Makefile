@@ -177,7 +177,8 @@ signoff-top: gds-top views-plane
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each with the
 # record renewed, and the project's own checks. Every step runs even when an earlier one
 # fails, and the summary lists each.
-SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat check-scan netlist-sim
+SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat check-scan netlist-sim \
+  power-ratio ir-maps
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff
@@ -563,3 +564,120 @@ check-clock-tree-bad-top: gds-top views-plane
 	  && { tail -5 $(FLAT)/clock_tree_bad_top.log; echo "the check passed a clock-path limit of 20 ps"; exit 1; } || true
 	grep -q '^FAIL clock_tree func' $(FLAT)/clock_tree_bad_top.log
 	grep -c '^FAIL slew' $(FLAT)/clock_tree_bad_top.log
+
+.PHONY: power-ratio power-ratio-bad ir-maps ir-maps-bad
+
+# gate-level activity run of the flat final netlist, dumped over one window
+ACTIVITY_THREADS ?= 3
+ACTIVITY_VERILATE = verilator --binary --timing --trace --trace-underscore -j $(ACTIVITY_THREADS) \
+	-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --timescale 1ns/1ps \
+	-Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --top-module btt_activity
+ACTIVITY_RUN_FLAGS = +verilator+seed+1 +verilator+rand+reset+2
+
+# power ratios and static drop of the final layouts
+POWER := $(BUILD)/power
+POWER_SCOPE := btt_activity/bench/dut
+POWER_INPUTS := $(PLANE)/6_final.odb $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_typ.lib $(PLANE_VIEWS)/btt_plane.lef
+
+# Liberty-derived cell models, since the kit's own do not run in Verilator
+$(POWER)/cells/sg13g2_cells.v: scripts/cell_models.py
+	mkdir -p $(dir $@)
+	python3 scripts/cell_models.py $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_slgcp_1 $@
+
+POWER_SOURCES = $(POWER)/cells/sg13g2_cells.v $(BENCH_MODELS) $(PLANE)/6_final.v $(TOP)/6_final.v \
+	rtl/common/btt_coeff_pkg.sv model/btt_model_pkg.sv tb/btt_tb.sv tb/btt_activity.sv
+
+$(POWER)/sim/Vbtt_activity: $(POWER_INPUTS) $(POWER)/cells/sg13g2_cells.v $(BENCH_MODELS) \
+	rtl/common/btt_coeff_pkg.sv model/btt_model_pkg.sv tb/btt_tb.sv tb/btt_activity.sv
+	mkdir -p $(POWER)
+	printf '%s\n' $(POWER_SOURCES) > $(POWER)/sources.f
+	$(ACTIVITY_VERILATE) -Mdir $(POWER)/sim -o Vbtt_activity -f $(POWER)/sources.f > $(POWER)/sim_build.log 2>&1 \
+	  || { tail -30 $(POWER)/sim_build.log; false; }
+
+# One window of a bench run. The run must pass, the window must close before the run ends
+# and start after the figure that marks the steady state. The dump goes on to the end of
+# the run, so it is cut at the end of the window.
+# arguments: window, test, seed, start in ns, length in ns, figure of the steady state
+define activity_window
+$(POWER)/sim/Vbtt_activity $(ACTIVITY_RUN_FLAGS) +test=$(2) +seed=$(3) $(BENCH_PERIOD) \
+  +window_from_ns=$(4) +window_ns=$(5) +vcd=$(POWER)/$(1)_run.vcd > $(POWER)/$(1).log 2>&1
+$(BENCH_VERDICT) $(POWER)/$(1).log
+awk -v from=$(4) -v figure=$(6) '$$1 == "FIGURE" && $$2 == figure {start = $$3} $$1 == "WINDOW" && $$2 == "to_ns" {closed = 1} \
+  END {if (!closed) {print "window not closed before the run ended"; exit 1} \
+       if (figure != "" && (start == "" || start > from)) {print "window starts before " figure; exit 1}}' $(POWER)/$(1).log
+grep -q '^$$timescale 1ps' $(POWER)/$(1)_run.vcd
+awk -v end=$$(( ($(4) + $(5)) * 1000 )) '/^#[0-9]/ && substr($$0, 2) + 0 > end {exit} {print}' \
+  $(POWER)/$(1)_run.vcd > $(POWER)/$(1).vcd
+rm $(POWER)/$(1)_run.vcd
+endef
+
+# Three turns (576 cycles each) per window: full load after the trackers settle, idle and
+# partial load after their runs' FIGURE lines.
+$(POWER)/full.vcd: $(POWER)/sim/Vbtt_activity
+	$(call activity_window,full,workload,1,168000,14400,)
+
+$(POWER)/idle.vcd: $(POWER)/sim/Vbtt_activity
+	$(call activity_window,idle,idle,3,10000,14400,idle_from_ns)
+
+$(POWER)/partial.vcd: $(POWER)/sim/Vbtt_activity
+	$(call activity_window,partial,partial,4,20000,14400,partial_from_ns)
+
+# The top keeps only its slow and fast extractions, which scale capacitance by 1.12 and
+# 0.88, so the typical one is the slow file at a scale of 1.
+$(POWER)/btt_top_typ.spef: $(POWER_INPUTS)
+	mkdir -p $(POWER)
+	sed 's/^\*C_UNIT 1\.12 PF$$/*C_UNIT 1 PF/' $(TOP)/6_4_eco_routed_slow.spef > $@.run
+	grep -qx '\*C_UNIT 1 PF' $@.run
+	mv $@.run $@
+
+POWER_RATIO = POWER_NETLISTS="$(PLANE)/6_final.v $(TOP)/6_final.v" POWER_SDC=constraints/btt_top/func.sdc \
+	POWER_TOP_SPEF=$(POWER)/btt_top_typ.spef POWER_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
+	POWER_SCOPE=$(POWER_SCOPE) nice sta -no_splash -exit scripts/power_ratio.tcl
+
+# The log keeps the script's exit status, so that the drop analysis can use the partition
+# powers of a run whose ratios fail.
+$(POWER)/power_ratio.log: $(POWER)/full.vcd $(POWER)/idle.vcd $(POWER)/partial.vcd $(POWER)/btt_top_typ.spef scripts/power_ratio.tcl
+	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/idle.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
+	  POWER_REPORTS=$(POWER) $(POWER_RATIO) > $@.run 2>&1 && status=0 || status=$$?; echo "exit $$status" >> $@.run
+	mv $@.run $@
+
+power-ratio: $(POWER)/power_ratio.log
+	grep -E '^(idle|partial|full|FAIL|power ratios)' $<
+	tail -1 $< | grep -qx 'exit 0'
+
+# the full-load window given as idle must fail both the ratio and the memory check
+power-ratio-bad: $(POWER)/full.vcd $(POWER)/partial.vcd $(POWER)/btt_top_typ.spef scripts/power_ratio.tcl
+	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/full.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
+	  POWER_REPORTS=$(POWER)/bad $(POWER_RATIO) > $(POWER)/power_ratio_bad.log 2>&1 \
+	  && { tail -5 $(POWER)/power_ratio_bad.log; echo "the check passed full load as idle"; exit 1; } || true
+	diff <(grep -o '^FAIL .*' $(POWER)/power_ratio_bad.log | sort -u) tests/cases/power_idle_full.expected
+
+IR_ANALYSIS = QT_QPA_PLATFORM=offscreen nice openroad -threads $(ACTIVITY_THREADS) -no_splash -no_init -exit scripts/ir_maps.tcl
+
+# Static drop of the partition from its TopMetal1 pins and of the top from its taps, at a
+# multiple of full-load power, and their sum. The top's log holds the verdict.
+# arguments: report folder, multiple of full-load power
+define ir_levels
+mkdir -p $(1)
+IR_LEVEL=plane IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(PLANE_MEMORIES)" IR_BLOCK_LEFS= \
+  IR_DEF=$(PLANE)/6_final.def IR_SDC=constraints/btt_plane/func.sdc IR_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
+  IR_PARTITIONS=$(POWER)/partition_power.txt IR_SCOPE=$(POWER_SCOPE) IR_VCD=$(POWER)/full.vcd IR_MAP_LAYERS=Metal1 \
+  $(IR_ANALYSIS) > $(1)/ir_plane.log 2>&1 || { tail -20 $(1)/ir_plane.log; false; }
+grep -E '^(plane|partition) ' $(1)/ir_plane.log
+IR_LEVEL=top IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(TOP_MEMORIES)" IR_BLOCK_LEFS=$(PLANE_VIEWS)/btt_plane.lef \
+  IR_DEF=$(TOP)/6_final.def IR_SDC=constraints/btt_top/func.sdc IR_SPEF=$(POWER)/btt_top_typ.spef \
+  IR_PARTITIONS=$(POWER)/partition_power.txt IR_SCOPE=$(POWER_SCOPE) IR_VCD=$(POWER)/full.vcd \
+  IR_MAP_LAYERS="Metal1 TopMetal1" IR_LOWER=$(1)/ir_plane.txt $(IR_ANALYSIS) > $(1)/ir_top.log 2>&1 || true
+grep -E '^(top|VDD|VSS|FAIL|static) ' $(1)/ir_top.log || tail -20 $(1)/ir_top.log
+endef
+
+ir-maps: $(POWER)/power_ratio.log scripts/ir_maps.tcl
+	$(call ir_levels,$(POWER),1.25)
+	grep -q '^static drop passes' $(POWER)/ir_top.log
+
+# 40 times full-load power must break the limit on both rails
+ir-maps-bad: $(POWER)/power_ratio.log scripts/ir_maps.tcl
+	$(call ir_levels,$(POWER)/bad,40)
+	! grep -q '^static drop passes' $(POWER)/bad/ir_top.log
+	diff <(grep -o '^FAIL .*' $(POWER)/bad/ir_top.log | sort -u) tests/cases/ir_scale_high.expected

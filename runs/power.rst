@@ -1,0 +1,75 @@
+Power ratios and drop maps
+==========================
+
+The idle and partial-load targets and the drop at 1.25 times full load are measured by the project's own scripts on the final layouts of both levels (commit 2b19902 for the top), with activity from the testbench run on the flat final netlist.
+``make power-ratio`` builds the flat netlist in Verilator with cell models from the typical Liberty, runs the bench's ``workload``, ``idle`` and ``partial`` runs, and dumps three turns of each: full load from 168.0 us, after the growth trackers have settled, idle from 10.0 us and partial load from 20.0 us, each after the run's own FIGURE line.
+Every dump annotates all 502,103 pins of the flat design, and each run ends with BENCH PASS.
+Power is then read at the typical corner with the partition's typical parasitics for each copy and the top's slow extraction at the nominal capacitance scale, since the top keeps no typical file.
+
+Ratios
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Design (mW)
+     - SRAMs (mW)
+     - Standard cells (mW)
+     - Against full load
+     - Limit
+   * - Full load, four planes of 64 bunches
+     - 159.70
+     - 40.31
+     - 119.39
+     -
+     -
+   * - Idle, turn markers running
+     - 12.03
+     - 0.004
+     - 12.02
+     - 10.1%
+     - 15%
+   * - Partial load, one beam of 16 bunches
+     - 26.35
+     - 0.78
+     - 25.58
+     - 21.4%
+     - 40%
+
+No memory enable (``MEN``, ``BIST_EN`` and ``BIST_MEN`` of every port) of the 18 SRAMs is high at any time in the idle window.
+``make power-ratio-bad`` gives the full-load dump as the idle one, and must fail on the ratio and on the memory enables.
+
+Drop at 1.25 times full load
+----------------------------
+
+``make ir-maps`` runs the drop analysis on the partition from its TopMetal1 pins and on the top from its ten taps, with each instance's full-load power and the supply given as 1.2 V / 1.25, so that every current is 1.25 times its full-load value; a run at 40 times confirmed that the drop scales linearly.
+At the top each partition draws its own full-load power, from the flat analysis, through its TopMetal1 pins.
+The sum adds the worst node of each level, which is pessimistic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+   * - Partition (activity of ``u_plane2``, the busiest)
+     - 1.01 mV (0.084%)
+     - 1.42 mV (0.118%)
+   * - Top
+     - 12.70 mV (1.058%)
+     - 13.20 mV (1.100%)
+   * - Sum, limit 2%
+     - 13.71 mV (1.143%)
+     - 14.62 mV (1.218%)
+
+``make ir-maps-bad`` runs at 40 times full load and must fail on both rails.
+The maps are ``runs/pictures/btt_top_drop_vdd.png`` and ``btt_top_drop_vss.png`` (the top's TopMetal1, partitions included) and ``btt_plane_drop_vdd.png`` and ``btt_plane_drop_vss.png`` (the partition's Metal1).
+On the top's earlier grid, before the partitions' straps were continued through the top, the same scripts gave 100 mV and 93 mV at the top.
+
+Not covered
+-----------
+
+The simulation has no delays, so glitch power is left out, as at sign-off.
+SRAM power comes from the kit's typical Liberty, so the drop figures, which include it, are estimates; the ratios leave the SRAMs out.
+The partition's drop uses the activity of its busiest copy only.
