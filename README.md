@@ -5,48 +5,55 @@ Waterton-BTT is a four-plane bunch-by-bunch tune and instability tracker for a c
 Each plane keeps a 32-turn sliding DFT of eight bins for every filled bunch, finds the peak bin and sends it to the top, which interpolates the tune, tracks the peak's growth from turn to turn and flags unstable bunches.
 It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: the plane partition `btt_plane`, placed four times, and the top `btt_top`, with 18 SRAM macros in all.
 
-![The placed top level](runs/pictures/btt_top_placed.png)
+![The routed top level](runs/pictures/btt_top_routed.png)
 
 The design is **not signed off**.
-The partition has been routed and taken through a whole sign-off run; the top has been placed and globally routed.
-What is open is listed below and, item by item, in `signoff/pending`.
+Both levels are routed to GDS, and each has had a whole sign-off run: the partition's passed (SIGNOFF PASS), and the top's last run passed every check on the design and failed only on a pending row that the run showed to be clear, so the top has no SIGNOFF PASS yet.
+One target of the specification is missed, and it stands in `signoff/pending`: the top synthesizes to more than 1.5 times the planned 13,000 cells.
 
 Targets and results
 -------------------
 
-Figures come from the runs named in each row, made on the sources of commit 53ce70a; the bench rows were run again on the commit that changed only assertions after it. The run records are in `runs/`.
+Figures come from the runs named in each row; the run records are in `runs/`.
+The whole sign-off runs were made on the layouts of commit 2b19902 (top) and of the same partition layout since commit 88ba41a.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.792 ns | `runs/btt_plane_clock_tree.rst`, whole sign-off `btt_plane_final` |
+| Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.792 ns | whole sign-off of the partition, `runs/signoff_btt_plane.txt` |
 | Partition hold, slow and fast corners | at least 0 | +0.064 ns | same |
-| Top setup, slow corner, routed | at least 0 | +0.027 ns | `runs/btt_top_route.rst`, sign-off groups slack to antenna, before the scan enable's budget was shared |
-| Top hold, routed | at least 0 | +0.073 ns | same |
-| Placed timing, partition | WNS no worse than -0.42 ns | +0.04 ns | first placement, `tools/log_excerpts.rst` |
-| Placed timing, top | WNS no worse than -0.42 ns | 0.00 ns (no failing endpoint), after the scan enable's budget was shared; -0.52 ns before, on the partitions' `scan_en` pins only | `make place-top` on commit 347ae01; `runs/btt_top_placed_timing.rst` |
+| Top setup, timed with the partition's views | at least 0 | +0.945 ns | whole sign-off of the top, `runs/signoff_btt_top.txt` |
+| Top hold | at least 0 | +0.049 ns | same |
+| Flat setup and hold, every mode, slow and fast | at least 0 | +0.663 ns and +0.049 ns | `make check-flat`, doc/verification.rst (Flat timing and clock trees) |
 | Results per turn | at least 256 | 256 | bench `workload` |
 | Flag latency, uncontended | at most 40 cycles | 33 cycles | bench `latency` |
-| Static drop, partition | at most 0.6% | 0.09% | whole sign-off `btt_plane_final` |
-| Static drop, top | at most 1.0% | not run | |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Partial-load standard-cell power | at most 40% of full load | not measured | |
-| Memory BIST of 18 SRAMs | passes | passes on RTL (bench `bist`); not run on the final netlist | |
-| Channel and strip congestion (review DR-7) | no overflow | 0 tracks in channels and strip, 19 elsewhere | `runs/btt_top_global_route.rst` |
-| DRC and LVS, partition | no marker | 0 markers, LVS clean | whole sign-off `btt_plane_final` |
-| DRC and LVS, top | no marker | not run | |
-| Cells, partition | 17,000 planned | 22,556 (21,826 without buffers and ties) | first synthesis, `doc/plan.rst` |
-| Cells, top without partitions | 13,000 planned | 21,684 (20,435 without buffers and ties), over 1.5 times the plan and listed in `signoff/pending` | first synthesis |
+| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.1%, no SRAM selected | `make power-ratio`, `runs/power.rst` |
+| Partial-load standard-cell power | at most 40% of full load | 21.4% | same |
+| Static drop, partition, full load | at most 0.6% | 0.09% | whole sign-off of the partition |
+| Static drop, top, full load | at most 1.0% | 0.80% | whole sign-off of the top, `runs/btt_top_drop.rst` |
+| Static drop at 1.25 times full load, both levels | at most 2% | 1.14% (VDD), 1.22% (VSS) | `make ir-maps`, `runs/power.rst` |
+| Memory BIST of 18 SRAMs on the final netlist | passes | 18 of 18 pass | `make bist-netlist` |
+| Control outputs known after reset, four states | none unknown | none, on RTL and netlist | `make xcheck` |
+| Scan shift through every chain | no mismatch | 0 mismatches, 4 chains of 1051 and 8 of 2760 or 2761 | `make check-scan` |
+| DRC and LVS | no marker | 0 markers, LVS clean at both levels (the top on the deck's main rules) | whole sign-off runs |
+| Channel and strip congestion (review DR-7) | no overflow | 0 tracks in channels and strip | `runs/btt_top_global_route.rst` |
+| Cells, partition | 17,000 planned | 21,826 logic cells | whole sign-off of the partition |
+| Cells, top without partitions | 13,000 planned | 20,281 logic cells, over 1.5 times the plan, listed in `signoff/pending` | whole sign-off of the top |
 | Starting utilization, partition | 53% | 53.1% | floorplan check |
-| Channels between partitions | under 40 um | 36 um | floorplan check |
+| Channels between partitions | under 40 um | 36 and 39.36 um | floorplan check |
 | Coverage, lines and branches | at least 90% | top 98.5% and 96.4%, partition 97.8% and 95.7% | sign-off coverage check |
-| Mutants caught | 26 of 30 and 14 of 20 | top 28 and 19, partition 27 and 19 | sign-off mutants check |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 and 19 at both levels | sign-off mutants check |
 
-Neither level has a SIGNOFF PASS.
-The partition's last whole run (`runs/signoff_btt_plane.txt`) passed 27 checks and failed gate simulation, on a memory collision assertion that fired from an all-ones start before any reset, and the record, whose figures it was writing.
-The assertions now wait for a reset; on the rebuilt layout, identical in netlist, DEF and GDS, gate simulation passes all 22 runs, and `runs/signoff.csv` holds the recorded figures.
-The whole run has not been repeated since, so the partition has no SIGNOFF PASS yet.
-The top has not had a whole run; gate simulation, power, drop, DRC and LVS are open in `signoff/pending`.
-The idle and partial-load power targets, the flat timing across the hierarchy, the scan shift simulation and the BIST run on the final netlist are the project's own scripts and are not written yet.
+The partition's whole run passed all 28 checks (SIGNOFF PASS).
+The top's first run found a static drop of 6.0% and 16 off-grid markers at its supply taps; both were fixed (`runs/btt_top_signoff.rst`, `runs/btt_top_drop.rst`), and its third run passed 29 checks, failing only on the drop's row in `signoff/pending`, which that run cleared and which was then removed.
+A further whole run of the top is needed for its SIGNOFF PASS.
+The top's DRC runs the deck's main rules only, as a release run does for a design of this size; the partition runs them all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5d6d23e, the last change under `rtl/`.
+Coverage is part of CI from then on.
+A later RTL change needs a reason from a report, a review or a failing test, recorded in `runs/`.
 
 Documents
 ---------
@@ -68,7 +75,7 @@ Layout of the repository
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | one Tcl script per layout stage and level, with its settings |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks: floorplan targets, clock-tree slew and skew |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock trees, flat timing, scan chains, power ratios and drop maps |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools, with their versions |
 | `tests/` | test inputs that the project writes (`tests/cases/`) and the model check |
 
@@ -83,6 +90,11 @@ The project also needs the sign-off command `signoff` (1.6d), the IHP SG13G2 kit
     make place-top            # the top, with the partition as a placed block
     make bench-verilator-all  # every testbench run
     make signoff-plane        # the partition's whole sign-off
+    make signoff-top          # the top's whole sign-off, after the partition's
+    make signoff              # both levels rebuilt to GDS, both sign-off runs and the project's own checks
+
+The project's own checks also run one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `check-scan`, `netlist-sim`, `power-ratio` and `ir-maps`.
+Each has a failing case that must fail: `check-floorplan-bad`, `check-clock-tree-bad`, `check-clock-tree-bad-top`, `check-flat-timing-bad`, `check-scan-bad`, `netlist-sim-bad`, `power-ratio-bad` and `ir-maps-bad`.
 
 Every result is rebuilt from the committed files under `build/`, which is not committed.
 A stage is redone when the content of its inputs changes.
