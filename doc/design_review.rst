@@ -24,7 +24,7 @@ First review
      - serious
      - Records carry a settled bit; an unsettled record stores its magnitude with a zero count and never flags.
      - ``settle``; four-state simulation with ``flag_unstable`` known whenever ``flag_valid`` is high
-     - passes (``settle``); the four-state control check is not written yet
+     - passes: ``settle`` in the four-state simulator fails on any unknown flag field while ``flag_valid`` is high, and the four-state reset check (``make xcheck``) finds no control output unknown after reset
    * - DR-2
      - The queue and the record had no bunch field, so one missing sample shifted every later bunch onto its neighbour.
      - serious
@@ -42,7 +42,7 @@ First review
      - serious
      - Start accepted only with every plane disabled and the tracker idle; BIST has its own gate term; memory enables low a cycle around each BIST enable edge; ``rst_n`` aborts; the next enable clears.
      - ``bist``; BIST of all 18 memories on the final netlist
-     - passes on RTL; not run on the final netlist
+     - passes on RTL and on the flat final netlist, 18 of 18 memories (``make bist-netlist``)
    * - DR-5
      - Disabling a plane with a record offered let the top take the stale record again and again; old entries were applied on re-enable.
      - serious
@@ -84,7 +84,7 @@ First review
      - minor
      - The chip aligns them within 100 ps, stated in the integration notes and added as uncertainty between the clocks.
      - sign-off timing of both crossing directions at both corners
-     - passes in the sign-off timing groups of the routed top (``runs/btt_top_route.rst``)
+     - passes in the top's whole sign-off (``runs/signoff_btt_top.txt``) and flat (``make check-flat``)
 
 Second review
 -------------
