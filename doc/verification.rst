@@ -226,5 +226,9 @@ The assertions on memory collisions in the ring buffer, the bin engine and the g
 Known weaknesses
 ----------------
 
-- Memory selects in idle are not visible at the ports, so the testbench does not check them; the idle power figure does.
+- Memory selects in idle are not visible at the ports, so the testbench does not check them; the power-ratio script checks every SRAM enable over the idle window on the final netlist.
 - Turn errors during clearing and waiting, the clear count straight after ``rst_n`` and counter saturation at 65535 are not checked.
+- The netlist simulations (scan shift, reset check, BIST, activity) run without delays, so they cover connection and order, not timing.
+- The scan chains are checked by shifting only; no test patterns are generated and no fault coverage is measured.
+- Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
+- Flat timing reads the partition's worst setup 0.129 ns lower than its sign-off does, on the same parasitics; the difference lies between the two timers and was not traced further.
