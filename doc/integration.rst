@@ -58,6 +58,7 @@ The block's supply pins are its TopMetal2 taps: five per rail, three on the nort
 The chip's TopMetal2 grid must feed every tap.
 The block's static drop budget is 2% of the supply at 1.25 times full-load power, shared as 0.6% inside each partition and 1.0% in the top.
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for supply.
+At full load (four planes of 64 bunches) the block draws about 144 mW at the typical corner, as the sign-off's workload measures it, of which 27 to 30 mW in each partition.
 
 Bring-up
 --------
@@ -74,4 +75,7 @@ Delivered views
 ---------------
 
 For each level: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF and the SDC of each mode.
-The Makefile builds them under ``build/``.
+The partition's are built by ``make views-plane`` under ``build/btt_plane/views``, and the top's by ``make gds-top`` under ``build/btt_top`` (``6_final.gds``, ``6_final.def``, ``6_final.v``, ``6_4_eco_routed_slow.spef`` and ``6_4_eco_routed_fast.spef``).
+The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.
+The idle, partial-load and full-load power reports and the drop maps per rail are built by ``make power-ratio ir-maps`` under ``build/power``.
+
