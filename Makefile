@@ -41,7 +41,7 @@ endef
 .PHONY: all synth synth-plane synth-top place-plane place-top equivalence-plane \
   cts-plane route-plane gds-plane views-plane signoff-plane signoff-top check-clock-tree-plane check-clock-tree-bad \
   check-floorplan check-floorplan-plane check-floorplan-top check-floorplan-bad cells pictures clean-plane clean-top \
-  cts-top route-top gds-top congestion-top
+  cts-top route-top gds-top views-top congestion-top
 
 all: place-plane place-top
 
@@ -235,6 +235,28 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_3_route.odb $(call stamp,$(TOP)/stamps/6_4_eco,$(TO
 $(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(call stamp,$(TOP)/stamps/6_final,$(TOP_SDC) flow/top/finish.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/finish.tcl,6_final)
 	grep -E 'Found|violations' $(TOP)/logs/6_final.log
+
+# the top's hand-off views, each timing corner in a session of its own
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_FLOW := flow/top/views.tcl constraints/btt_top/common.sdc $(TOP_LATE_FLOW)
+
+views-top: $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TOP_VIEWS)/btt_top$(view))
+
+$(TOP_VIEWS)/btt_top.lef: export FLOW_VIEW := layout
+$(TOP_VIEWS)/btt_top.lef: $(TOP)/6_final.odb $(call stamp,$(TOP)/stamps/views_layout,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_layout)
+
+$(TOP_VIEWS)/btt_top_slow.lib: export FLOW_VIEW := slow
+$(TOP_VIEWS)/btt_top_slow.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_slow.lib $(call stamp,$(TOP)/stamps/views_slow,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_slow)
+
+$(TOP_VIEWS)/btt_top_typ.lib: export FLOW_VIEW := typ
+$(TOP_VIEWS)/btt_top_typ.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_typ.lib $(call stamp,$(TOP)/stamps/views_typ,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_typ)
+
+$(TOP_VIEWS)/btt_top_fast.lib: export FLOW_VIEW := fast
+$(TOP_VIEWS)/btt_top_fast.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_fast.lib $(call stamp,$(TOP)/stamps/views_fast,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_fast)
 
 # The partitions come into the top's GDS from their own routed GDS.
 TOP_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(TOP_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)

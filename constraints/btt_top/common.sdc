@@ -21,10 +21,14 @@ set_timing_derate -late 1.05
 # drivers and loads
 # Each output meets a repeater of the chip within 200 um: 200 um of wire at 0.18 fF/um
 # and a 3.5 fF input come to 40 fF.
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk aclk tck}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n aresetn trst_n}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {smp* res_ready tms tdi scan_en test_mode scan_in*}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports s_axi_* -filter "direction == input"]
+# The timing views are written without drivers, since the model would count the clock
+# driver into every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk aclk tck}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {rst_n aresetn trst_n}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {smp* res_ready tms tdi scan_en test_mode scan_in*}]
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports s_axi_* -filter "direction == input"]
+}
 set_load 0.040 [all_outputs]
 
 source /opt/signoff/sdc.tcl

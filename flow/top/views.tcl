@@ -1,0 +1,26 @@
+source flow/common/kit.tcl
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+set view $::env(FLOW_VIEW)
+set stage_input 6_final.odb
+set ::clock_tree_built 1
+set views $::env(FLOW_BUILD)/views
+file mkdir $views
+
+if {$view eq "layout"} {
+  set corners {slow}
+  source flow/top/corners.tcl
+
+  # abstract, netlist and constraints
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog -remove_cells $fill_cells $views/$design.v
+  write_sdc $views/$design.sdc
+} else {
+  # One corner a session, and no driving cells from the SDC, since the model would count
+  # the slow clock driver into every arc of the other corners.
+  set corners [list $view]
+  set ::env(TIMING_VIEW) 1
+  source flow/top/corners.tcl
+  read_routed_parasitics $views/$design
+  write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib
+}
