@@ -75,7 +75,8 @@ Delivered views
 ---------------
 
 For each level: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF and the SDC of each mode.
-The partition's are built by ``make views-plane`` under ``build/btt_plane/views``, and the top's by ``make gds-top`` under ``build/btt_top`` (``6_final.gds``, ``6_final.def``, ``6_final.v``, ``6_4_eco_routed_slow.spef`` and ``6_4_eco_routed_fast.spef``).
+The partition's are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
+Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.
 The idle, partial-load and full-load power reports and the drop maps per rail are built by ``make power-ratio ir-maps`` under ``build/power``.
 
