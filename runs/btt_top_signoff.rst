@@ -4,7 +4,7 @@ Top first whole sign-off
 The top's first whole run (``make signoff-top`` with the record renewed) was made on the layout with lockup latches in its scan chains, after the partition's run had passed.
 Every check of function, logic, timing, placement, routing and LVS passed.
 Setup slack was +1.194 ns and hold slack +0.073 ns over the three modes at the slow and fast corners, with each partition timed by its Liberty view, and the workload gave 143.9 mW (each partition at the 27.4 mW of its own run).
-The second run, after the fix below, is in ``runs/signoff_btt_top.txt``: 28 checks passed, DRC among them, and only the drop is open.
+A second run after the DRC fix below passed 28 checks with only the drop open, and a third after the drop fix passed every check but the drop's stale pending row. The top's SIGNOFF PASS came in the ``make signoff`` run from an empty build folder (``runs/signoff_btt_top.txt``, ``runs/make_signoff.txt``).
 
 Two checks failed on the design:
 

@@ -9,3 +9,5 @@ btt_plane_signoff_pass,btt_plane,whole sign-off (SIGNOFF PASS),0.792,0,0.064,sig
 btt_top_scan_lockup,btt_top,routed (flow),0.945,0,0.070,flow after repair round,0 in channels and strip,0,not recorded,Top scan chains across clk and aclk
 btt_top_first_signoff,btt_top,whole sign-off (drop 6.0%; 16 DRC markers),1.194,0,0.073,sign-off,0 in channels and strip,16,542923,Top first whole sign-off
 btt_top_straps,btt_top,whole sign-off,0.945,0,0.049,sign-off,0,0,541188,Top static drop
+make_signoff_clean,btt_plane,whole sign-off (SIGNOFF PASS),0.792,0,0.064,sign-off,0,0,974151,make signoff from an empty build folder
+make_signoff_clean,btt_top,whole sign-off (SIGNOFF PASS),0.945,0,0.049,sign-off,0,0,541190,make signoff from an empty build folder

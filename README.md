@@ -7,21 +7,20 @@ It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: 
 
 ![The routed top level](runs/pictures/btt_top_routed.png)
 
-The design is **not signed off**.
-Both levels are routed to GDS, and each has had a whole sign-off run: the partition's passed (SIGNOFF PASS), and the top's last run passed every check on the design and failed only on a pending row that the run showed to be clear, so the top has no SIGNOFF PASS yet.
-One target of the specification is missed, and it stands in `signoff/pending`: the top synthesizes to more than 1.5 times the planned 13,000 cells.
+Both levels pass sign-off: one `make signoff` run from an empty build folder rebuilt both to GDS and gave SIGNOFF PASS for `btt_plane` (28 checks) and `btt_top` (30 checks), and every one of the project's own checks passed in the same run (`runs/make_signoff.txt`).
+One figure of the specification is still missed and stays in `signoff/pending`: the top synthesizes to 20,281 logic cells, more than 1.5 times the 13,000 planned, which the locked size limit of 26,000 does not catch.
 
 Targets and results
 -------------------
 
 Figures come from the runs named in each row; the run records are in `runs/`.
-The whole sign-off runs were made on the layouts of commit 2b19902 (top) and of the same partition layout since commit 88ba41a.
+The `make signoff` run was made on commit 3c9c37d; the top's sign-off in it read the constraints of commit 6e153c6, whose one change is a guard that acts only while timing views are written.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.792 ns | whole sign-off of the partition, `runs/signoff_btt_plane.txt` |
+| Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.792 ns | `make signoff`, `runs/signoff_btt_plane.txt` |
 | Partition hold, slow and fast corners | at least 0 | +0.064 ns | same |
-| Top setup, timed with the partition's views | at least 0 | +0.945 ns | whole sign-off of the top, `runs/signoff_btt_top.txt` |
+| Top setup, timed with the partition's views | at least 0 | +0.945 ns | `make signoff`, `runs/signoff_btt_top.txt` |
 | Top hold | at least 0 | +0.049 ns | same |
 | Flat setup and hold, every mode, slow and fast | at least 0 | +0.663 ns and +0.049 ns | `make check-flat`, doc/verification.rst (Flat timing and clock trees) |
 | Results per turn | at least 256 | 256 | bench `workload` |
@@ -43,9 +42,7 @@ The whole sign-off runs were made on the layouts of commit 2b19902 (top) and of 
 | Coverage, lines and branches | at least 90% | top 98.5% and 96.4%, partition 97.8% and 95.7% | sign-off coverage check |
 | Mutants caught | 26 of 30 and 14 of 20 | 28 and 19 at both levels | sign-off mutants check |
 
-The partition's whole run passed all 28 checks (SIGNOFF PASS).
-The top's first run found a static drop of 6.0% and 16 off-grid markers at its supply taps; both were fixed (`runs/btt_top_signoff.rst`, `runs/btt_top_drop.rst`), and its third run passed 29 checks, failing only on the drop's row in `signoff/pending`, which that run cleared and which was then removed.
-A further whole run of the top is needed for its SIGNOFF PASS.
+The top's first whole run found a static drop of 6.0% and 16 off-grid markers at its supply taps; both were fixed (`runs/btt_top_signoff.rst`, `runs/btt_top_drop.rst`).
 The top's DRC runs the deck's main rules only, as a release run does for a design of this size; the partition runs them all.
 
 RTL freeze
