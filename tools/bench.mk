@@ -94,3 +94,14 @@ endef
 
 # scan shift check, four states, kit cell models without timing
 SCAN_SIMULATE = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify
+
+# Activity run of the flat netlist for power. The design runs in two states from a random
+# start, as silicon powers up, because a start from X leaves a quarter of its nets unknown
+# through the idle window and the power analysis counts a change to or from X as half a
+# transition.
+# arguments: file list, plusargs, log
+define simulate_activity
+poppy sim --threads $(ACTIVITY_THREADS) --build-threads $(ACTIVITY_THREADS) --timescale 1ns/1ps \
+  -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --two-state=random:1 --two-state-module btt_top \
+  -f $(1) --top btt_activity $(2) > $(3) 2>&1
+endef
