@@ -5,6 +5,30 @@ set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set cell_lib $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
+# The cells allow 2.507 ns of slew at the slow corner. The flow keeps a tenth under that,
+# since sign-off's derates and its own extraction raise a long net's slew by about 6%.
+set max_slew 2.25
+
+# The platform's RC script gives the vias a tenth of the kit's resistance, which the
+# extraction would then use. The kit's values from the technology LEF are set after it.
+proc read_rc {} {
+  source $::rc_file
+  set input [open $::tech_lef]
+  set layer ""
+  set cut 0
+  foreach line [split [read $input] \n] {
+    if {[regexp {^LAYER\s+(\S+)} $line match name]} {
+      set layer $name
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line match ohms]} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  close $input
+}
+
 proc sram_lef {master} {
   return $::kit_dir/sg13g2_sram/lef/$master.lef
 }

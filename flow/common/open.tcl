@@ -26,5 +26,6 @@ if {$stage_input eq "netlist"} {
 }
 
 read_sdc $::env(FLOW_SDC)
-source $rc_file
+read_rc
+set_max_transition $max_slew [current_design]
 set_dont_use $dont_use_cells

@@ -16,7 +16,8 @@ foreach corner $corners {
 
 read_db $build/$stage_input
 read_sdc $::env(FLOW_SDC)
-source $rc_file
+read_rc
+set_max_transition $max_slew [current_design]
 set_dont_use $dont_use_cells
 
 # Extracts the routed wires once and reads them at every corner, with the capacitance
