@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 53% starting utilization: 381,700 um2 of cells at the frozen synthesis
+# and 487,700 um2 of memories need a core of 1,640,400 um2
+[[goal]]
+figure = "die_area_um2"
+max = 1690000

@@ -62,3 +62,9 @@ min = 256
 [[goal]]
 figure = "bench_max_flag_latency_cycles"
 max = 40
+
+# outline: the L's bounding box, from four partitions, channels under 40 um, the band
+# of top logic and a notch of about a third of the box
+[[goal]]
+figure = "die_area_um2"
+max = 11700000
