@@ -1,0 +1,2 @@
+include = "signoff/btt_top_base.toml"
+name = "btt_top"
