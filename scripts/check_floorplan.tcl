@@ -241,7 +241,8 @@ if {$level eq "plane"} {
     result [expr {$upper > 0 && $upper < 40 && $lower > 0 && $lower < 40}] channels [format "%.2f um between planes 1 and 0, %.2f um between planes 2 and 3, limit 40" $upper $lower]
   }
 
-  # notch: blocked for cells and for wires on every layer, and empty
+  # notch: blocked for cells, for wires on every layer up to a band of the widest spacing
+  # (2 um) along its inner edges, and empty
   set notch ""
   foreach blockage [$placed getBlockages] {
     set box [$blockage getBBox]
@@ -256,7 +257,8 @@ if {$level eq "plane"} {
     set layers {}
     foreach obstruction [$placed getObstructions] {
       set box [$obstruction getBBox]
-      if {[$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax] && [$box yMax] >= [$notch yMax]} {
+      if {[$box xMin] <= [$notch xMin] + 2 * $dbu && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax] \
+        && [$box yMax] >= [$notch yMax] - 2 * $dbu} {
         lappend layers [[$box getTechLayer] getName]
       }
     }
@@ -287,18 +289,18 @@ if {$level eq "plane"} {
         continue
       }
       if {$plane < 2} {
-        set ok [expr {[$box yMin] >= [$notch yMax] && [$box yMin] - [$notch yMax] < 2 * $dbu \
+        set ok [expr {[$box yMin] == [$notch yMax] \
           && [$box xMin] >= [$notch xMin] && [$box xMax] - [$notch xMin] < 200 * $dbu}]
       } else {
         set corner [[[lindex $planes $plane] getBBox] yMax]
-        set ok [expr {[$box xMax] <= [$notch xMin] && [$notch xMin] - [$box xMax] < 2 * $dbu \
+        set ok [expr {[$box xMax] == [$notch xMin] \
           && [$box yMax] <= $corner && $corner - [$box yMin] < 200 * $dbu}]
       }
       if {!$ok} {
         lappend astray $name
       }
     }
-    result [expr {[llength $astray] == 0}] sample_pins "off the notch edges or far from their corners: [llength $astray] [lrange $astray 0 4]"
+    result [expr {[llength $astray] == 0}] sample_pins "not touching the notch edges or far from their corners: [llength $astray] [lrange $astray 0 4]"
   }
 
   # other pins: interfaces on the west edge, results and flags on the north edge

@@ -49,10 +49,16 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # notch: no cells and no wires on any layer
+# A layer's blockage starts one spacing of that layer inside the notch's inner edges. The
+# sample pins, which touch the notch, then keep their spacing to it, and no wire fits in between.
 set notch [list [expr {round($notch_x * $dbu)}] 0 [expr {round($die_width * $dbu)}] [expr {round($notch_y * $dbu)}]]
 odb::dbBlockage_create $block {*}$notch
 foreach layer $notch_layers {
-  odb::dbObstruction_create $block [[$db getTech] findLayer $layer] {*}$notch
+  set tech_layer [[$db getTech] findLayer $layer]
+  set spacing [$tech_layer getSpacing]
+  lassign $notch x1 y1 x2 y2
+  set obstruction [odb::dbObstruction_create $block $tech_layer [expr {$x1 + $spacing}] $y1 $x2 [expr {$y2 - $spacing}]]
+  $obstruction setEffectiveWidth [$tech_layer getWidth]
 }
 
 # the ring's strips along the west and north edges hold no cells
@@ -151,6 +157,7 @@ clear_rows $leg_east 0 $notch_x [expr {$pocket_top - $pocket_height}]
 clear_rows $leg_east $pocket_top $notch_x $notch_y
 
 # sample pins on the notch's inner edges, each plane beside its partition's pin corner
+# Each pin touches the notch, so that the neighbour's wires reach it from there.
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 proc sample_ports {plane} {
   set names {}
@@ -166,7 +173,7 @@ set index 0
 foreach plane {1 0} {
   foreach port [sample_ports $plane] {
     set layer [lindex $pin_layers [expr {$index % 2}]]
-    place_pin -pin_name $port -layer $layer -location [list [snap $x 0.48] [expr {$notch_y + 1.0}]] -pin_size {0.2 1.0}
+    place_pin -pin_name $port -layer $layer -location [list [snap $x 0.48] [expr {$notch_y + 0.5}]] -pin_size {0.2 1.0}
     set x [expr {$x + $sample_pin_pitch}]
     incr index
   }
@@ -177,7 +184,7 @@ foreach plane {2 3} corner [list $notch_y [expr {$margin_south + $plane_height}]
   set index 0
   foreach port [sample_ports $plane] {
     set layer [lindex $side_pin_layers [expr {$index % 2}]]
-    place_pin -pin_name $port -layer $layer -location [list [expr {$notch_x - 1.0}] [snap $y 0.42]] -pin_size {1.0 0.2}
+    place_pin -pin_name $port -layer $layer -location [list [expr {$notch_x - 0.5}] [snap $y 0.42]] -pin_size {1.0 0.2}
     set y [expr {$y - $side_pin_pitch}]
     incr index
   }
