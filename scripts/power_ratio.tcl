@@ -39,7 +39,7 @@ if {[llength $memories] != 18} {
 # Standard-cell power of one window, written to its report. The design's total less the
 # memories is taken, so that macro power never hides in a cell group of the report.
 proc window_power {load vcd} {
-  global reports memories
+  global reports memories partitions
   if {![file readable $vcd]} {
     error "no activity file $vcd"
   }
@@ -85,6 +85,33 @@ proc window_power {load vcd} {
   close $report
   puts [format "%s design %.3f mW, memories %.3f mW, standard cells %.3f mW" $load \
     [expr {$design * 1e3}] [expr {$macros * 1e3}] [expr {$cells * 1e3}]]
+
+  # each partition copy with its own memories
+  foreach partition $partitions {
+    set copy [get_cells $partition]
+    set copy_memories {}
+    set copy_macros 0.0
+    foreach memory $memories {
+      if {[string match $partition/* [get_full_name $memory]]} {
+        lappend copy_memories $memory
+        set copy_macros [expr {$copy_macros + [lindex [sta::instance_power $memory $scene] 3]}]
+      }
+    }
+    if {[llength $copy_memories] != 4} {
+      error "expected four memories in $partition, found [llength $copy_memories]"
+    }
+    set total [lindex [sta::instance_power $copy $scene] 3]
+    set file $reports/power_${load}_$partition.rpt
+    set report [open $file w]
+    puts $report "$load load, [file tail $vcd], typical corner, $partition"
+    close $report
+    report_power -instances $copy >> $file
+    report_power -instances $copy_memories >> $file
+    set report [open $file a]
+    puts $report [format "%s %.3f mW, memories %.3f mW, standard cells %.3f mW" $partition \
+      [expr {$total * 1e3}] [expr {$copy_macros * 1e3}] [expr {($total - $copy_macros) * 1e3}]]
+    close $report
+  }
   return $cells
 }
 
