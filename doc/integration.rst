@@ -8,18 +8,83 @@ Requirements on the chip
 ------------------------
 
 - ``aclk`` must be divided from the same source as ``clk``, with its rising edges within 100 ps of every other rising edge of ``clk`` at the block's pins. The block times every path between the two clocks as synchronous, with those 100 ps as uncertainty, and has no synchronizer between them.
-- ``tck`` may have any phase; it is synchronized inside.
+- ``tck`` runs at up to 20 MHz with any phase against the other two clocks, because every crossing from it is synchronized inside.
 - ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``aresetn`` for at least 4 ``aclk`` cycles, with the clocks running. ``trst_n`` must be held low for at least 2 ``tck`` cycles. The resets may be applied in any order.
 - The samples must arrive in the slot timing of :doc:`interface`: a turn marker with slot 0, one slot every three ``clk`` cycles, 576 cycles a turn.
-- ``scan_en`` and ``test_mode`` must be tied low in functional operation.
+- ``scan_en`` and ``test_mode`` must be held low in functional operation and in memory BIST.
+- Every output must meet a repeater of the chip within 200 um, which the budgets below take as a load of 40 fF.
+- The chip's TopMetal2 grid must feed all ten supply taps.
 
 Placement
 ---------
 
 The block's outline is an L around the neighbour's capture block, which fills the south-east notch of the bounding box.
-The notch is blocked on every layer in the block's abstract, and the neighbour's block may use it freely.
-Sample pins lie on the notch's inner edges, so the neighbour connects to them across the notch's edge: planes 0 and 1 on its north edge near the corner, planes 2 and 3 on its west edge.
+The notch spans x = 1,885.44 to 3,705.12 um and y = 0 to 1,874.88 um from the block's origin at its south-west corner (1,819.68 x 1,874.88 um).
+The block's abstract keeps the bounding box of 3,705.12 x 3,096.66 um as its SIZE and gives the L as two rectangles on the OVERLAP layer, with no obstruction or pin inside the notch, so the neighbour's block may use every layer there.
+``make check-notch`` holds the abstract, the final DEF and the merged layout against each other and fails on any shape of the block inside the notch; shapes may touch its edges.
+The block's shapes, the sample pins among them, may reach the notch's edges, so the neighbour must keep the kit's spacing rules to those edges, which a halo of 1 um on Metal1 to Metal5 and 5 um on TopMetal1 and TopMetal2 covers.
+Sample pins lie on the notch's inner edges and touch them, so the neighbour's wires reach them across its halo: planes 0 and 1 on the north edge near the corner (Metal2 and Metal4), planes 2 and 3 on the west edge beside their partitions' pin corners (Metal3 and Metal5), at the positions in the pin tables below.
 AXI4-Lite, JTAG, clocks, resets and test pins lie on the west edge, and results and flags on the north edge.
+
+Pins
+----
+
+The tables below list every signal pin of the final layout by edge, with its layer and position.
+They are generated from the top's final DEF by ``make pin-table`` (``scripts/pin_table.py``).
+The script fails on a pin that lies on no edge of the outline, a missing PINS section or a line that it cannot read, and ``make pin-table-bad`` must fail on a DEF with such faults.
+The sample pins touch the notch's edges, and the abstract leaves the notch free on every layer, so the neighbour's wires meet them from the notch.
+On the north and west edges the pins were placed by the router's pin placer on two layers, so bus bits are not in order and two pins may share a position on different layers.
+
+.. include:: generated/btt_top_pins.rst
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional and memory BIST
+     - Scan shift
+     - Source
+   * - ``clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - core clock, three times the bunch clock
+   * - ``aclk``
+     - 16.666 ns (60 MHz)
+     - 40 ns (25 MHz), in phase with ``clk``
+     - divided from the source of ``clk``
+   * - ``tck``
+     - 50 ns (20 MHz) or slower
+     - 50 ns, the TAP is outside the chains
+     - JTAG, asynchronous
+
+Setup is timed with 250 ps of uncertainty and hold with 50 ps, and every path between ``clk`` and ``aclk`` with 350 ps and 150 ps, which include the 100 ps of alignment that the chip must keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum low time
+     - Inside the block
+   * - ``rst_n``
+     - ``clk``
+     - 4 ``clk`` cycles
+     - two-stage synchronizer, then a pipelined distribution to the partitions
+   * - ``aresetn``
+     - ``aclk``
+     - 4 ``aclk`` cycles (8 ``clk`` cycles)
+     - two-stage synchronizers on ``aclk`` and on ``clk``
+   * - ``trst_n``
+     - ``tck``
+     - 2 ``tck`` cycles
+     - asynchronous assertion, release through a two-stage synchronizer
+
+What each reset clears, and when the ports accept transfers again, is given in :doc:`interface` (Clocks and resets).
+Each reset pin meets only its own synchronizer, within one ``clk`` period of the pin.
+In test mode the synchronizers are bypassed and the reset pins act directly.
 
 Timing budgets at the ports
 ---------------------------
@@ -42,23 +107,229 @@ Timing budgets at the ports
    * - ``s_axi_*``
      - ``aclk``
      - 7.5 ns input and output delay
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 10.0 ns input delay
+   * - ``tdo``
+     - ``tck``
+     - 10.0 ns output delay, launched on the falling edge of ``tck``
    * - ``scan_en``
      - ``clk``
      - 1.0 ns input delay, since the pin feeds every partition without a register
    * - ``test_mode``, ``scan_in``, ``scan_out``
      - ``clk``
      - 4.0 ns input and output delay
+   * - ``rst_n``, ``aresetn``, ``trst_n``
+     - none
+     - asynchronous
 
 Budgets count from the mean clock arrival at the block's registers.
+Inputs are timed as driven by a ``sg13g2_buf_4`` (``sg13g2_buf_8`` for the clocks), and outputs with a load of 40 fF.
+The budgets are the same in every mode.
 
 Supply
 ------
 
 The block's supply pins are its TopMetal2 taps: five per rail, three on the north edge near 1/6, 1/2 and 5/6 of the width and two on the west edge beside ``u_plane2`` and ``u_plane3``.
-The chip's TopMetal2 grid must feed every tap.
+The three north taps of each rail stand on the supply ring, inside the north edge, and the two west taps end the TopMetal2 straps at the west edge.
 The block's static drop budget is 2% of the supply at 1.25 times full-load power, shared as 0.6% inside each partition and 1.0% in the top.
 The block routes signals on Metal1 to TopMetal1 and keeps TopMetal2 for supply.
-At full load (four planes of 64 bunches) the block draws about 144 mW at the typical corner, as the sign-off's workload measures it, of which 27 to 30 mW in each partition.
+
+The table gives each tap's current at full load (four planes of 64 bunches), from the static drop analysis of the top's sign-off run at the power that the same run's power check measures at the typical corner.
+The current of a tap is the sum of the currents in the grid's branches that leave it, and the taps of each rail must add up to the full-load power divided by the supply, or the table is not written.
+It is generated by ``make tap-table`` (``scripts/tap_table.py``) from the top's final DEF and the sign-off run in ``build/signoff/btt_top``, which must have read that DEF.
+``make tap-table-bad`` gives it the partition's run instead, and it must fail.
+Every current scales in proportion to power, at 1.25 times full load as at the full-load figure of the project's own flat power run (the run record Power ratios and drop maps), which takes its activity from the testbench on the flat final netlist.
+
+.. include:: generated/btt_top_taps.rst
+
+Scan test
+---------
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 2p and 2p + 1 pass through partition ``u_plane<p>``: each enters by two of the partition's four chains of 1051 flops, one after the other, and then runs through 658 or 659 of the top's own flops to its ``scan_out`` pin.
+Every flop of the block is in a chain except 85 flops at the top, which stay out of scan: those of the TAP, the reset synchronizers and the synchronizers between ``tck`` and ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Input
+     - Output
+     - Length
+     - Partition chains
+     - Top flops
+     - Clocks along the chain
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+     - 2760
+     - ``u_plane0`` 0 and 1
+     - 658
+     - 2671 ``clk``, lockup latch, 89 ``aclk``
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 2761
+     - ``u_plane0`` 2 and 3
+     - 659
+     - 2741 ``clk``, lockup latch, 20 ``aclk``
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 2761
+     - ``u_plane1`` 0 and 1
+     - 659
+     - ``clk``
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 2761
+     - ``u_plane1`` 2 and 3
+     - 659
+     - ``clk``
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+     - 2761
+     - ``u_plane2`` 0 and 1
+     - 659
+     - ``clk``
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 2761
+     - ``u_plane2`` 2 and 3
+     - 659
+     - ``clk``
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 2761
+     - ``u_plane3`` 0 and 1
+     - 659
+     - ``clk``
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 2761
+     - ``u_plane3`` 2 and 3
+     - 659
+     - ``clk``
+
+Each chain has an even number of inverting links, so a bit leaves ``scan_out`` with the value that entered ``scan_in`` exactly the chain's length of shift cycles earlier.
+Chains 0 and 1 change from ``clk`` to ``aclk`` flops once each, through the lockup latches ``scan_lockup_0_0`` and ``scan_lockup_1_0`` (``sg13g2_dllrq_1`` with the reset tied inactive).
+Each latch is enabled by the ``clk`` leaf net of the last ``clk`` flop before it and is transparent while that clock is low, so the first ``aclk`` flop takes the bit half a period after it was launched.
+Without the latch the hand-over would rest on the skew between the two clock trees, as the run record Top scan chains across clk and aclk describes.
+
+A shift runs under these conditions, which are those of the shift constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - During shift
+   * - ``scan_en``, ``test_mode``
+     - high
+   * - ``clk``, ``aclk``
+     - 40 ns (25 MHz) from the tester, rising edges together within 100 ps
+   * - ``rst_n``, ``aresetn``, ``trst_n``
+     - high, since in test mode they reach the registers without their synchronizers
+   * - ``scan_in``, ``scan_out``, ``test_mode``
+     - 4.0 ns input and output delay against ``clk``
+
+A load therefore takes 2761 shift cycles, 110.4 us at 25 MHz.
+The constraints hold no mode for a capture cycle with ``test_mode`` high and ``scan_en`` low, so capture is timed only as far as the functional mode covers it.
+``make check-scan`` traces every chain on the final netlists and shifts a random stream through all of them in the simulator, with 0 mismatches in the ``make signoff`` run on commit 3c9c37d, as :doc:`verification` (Scan shift) describes.
+Shift timing is part of flat timing (``make check-flat``), which in that run gave +3.640 ns of setup slack at the slow corner and +0.050 ns of hold slack at the fast corner in the shift mode.
+
+Memory BIST over JTAG
+---------------------
+
+The memory test is started and read through the TAP, whose instruction register is 4 bits long and captures ``0001``.
+The TAP follows :doc:`interface` (JTAG and memory BIST), and the test uses two of its instructions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Use
+   * - BIST_START
+     - ``1000``
+     - 1 bit
+     - An Update-DR with a 1 in the register requests a run.
+   * - BIST_STATUS
+     - ``1001``
+     - 22 bits, captured in Capture-DR
+     - Bits 17:0 pass, one per memory, bit 18 done, 19 refused, 20 aborted, 21 busy.
+
+A run is accepted only while every bit of PLANE_EN in CONTROL is zero, every plane has stopped (STATUS bits 7:0 zero), the tracker and result path are idle and ``rst_n`` is high.
+Otherwise it is refused.
+``scan_en`` and ``test_mode`` stay low, and ``clk`` runs at its functional period.
+The steps below start from Run-Test/Idle, with bits shifted least significant first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - TMS from Run-Test/Idle
+     - ``tck`` cycles
+   * - Load BIST_START (TDI 0, 0, 0, 1 in Shift-IR)
+     - 1, 1, 0, 0, 0, 0, 0, 1, 1, 0
+     - 10
+   * - Shift a 1 into the data register, Update-DR
+     - 1, 0, 0, 1, 1, 0
+     - 6
+   * - Load BIST_STATUS (TDI 1, 0, 0, 1 in Shift-IR)
+     - 1, 1, 0, 0, 0, 0, 0, 1, 1, 0
+     - 10
+   * - Stay in Run-Test/Idle until 870 cycles have passed since the Update-DR of BIST_START
+     - 0
+     - 860
+   * - Scan out the 22 status bits
+     - 1, 0, 0, then 21 times 0 and a 1, then 1, 0
+     - 27
+
+If busy is still set, the last step is repeated.
+A run that passes reads ``0x07FFFF``: all 18 pass bits and done, with refused, aborted and busy clear.
+The same status is read over AXI4-Lite at BIST_RESULT.
+At a ``tck`` of 20 MHz the whole sequence takes 913 ``tck`` cycles, 45.7 us.
+
+The wait is derived from the RTL.
+Every memory runs March C- in parallel, ten operations on each word, and the partitions' 512-word ring memories set the length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step, from the ``tck`` edge that leaves Update-DR
+     - ``clk`` cycles
+   * - Start request through the two-stage synchronizer, accepted
+     - 3
+   * - Guard before the run
+     - 4
+   * - Partition's input register, request and clock gate
+     - 4
+   * - BIST enable raised and settled
+     - 2
+   * - March C- over 512 words, ten operations each (the 256-word memories finish within it)
+     - 5120
+   * - Last read compared, BIST enable dropped, guard
+     - 4
+   * - Partition's status register, the top's register, end of run
+     - 3
+   * - Guard after the run, done set
+     - 4
+   * - Total
+     - 5144, 42.87 us at 120 MHz
+
+The status then reaches the TAP's copy through a handshake that takes a new copy every round trip, within 7 ``tck`` cycles (350 ns).
+Done is therefore readable at most 43.22 us after the request, so 870 ``tck`` cycles at 20 MHz (43.5 us) leave a small margin.
+At a slower ``tck`` the wait is 43.22 us rounded up to whole ``tck`` cycles.
+``make bist-netlist`` runs the same sequence in the testbench on the flat final netlist, and all 18 memories pass (:doc:`verification`, Netlist simulation).
+After a run the memories hold test patterns.
+The clear on each plane's next enable removes them from the plane's memories, and the tracker writes each history word before it compares one.
 
 Bring-up
 --------
@@ -68,8 +339,7 @@ Software writes each plane's K0 and MASK registers, sets GROWTH_RATIO and GROWTH
 The plane clears its memories (about 4.3 us) and starts at the next turn marker.
 Its records are settled 33 turns after the first turn with beam, and the flags are meaningful from then on.
 The mask and first bin can only be changed with the plane disabled.
-
-The memory test is run over JTAG with every plane disabled: BIST_START, then BIST_STATUS until done, as :doc:`interface` describes.
+The memory test, if it is run, comes before the planes are enabled.
 
 Delivered views
 ---------------
@@ -79,4 +349,4 @@ The partition's are built by ``make views-plane`` under ``build/btt_plane/views`
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.
 The idle, partial-load and full-load power reports and the drop maps per rail are built by ``make power-ratio ir-maps`` under ``build/power``.
-
+The pin and tap tables above are rebuilt by ``make pin-table tap-table`` from the same layout.

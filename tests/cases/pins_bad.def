@@ -1,0 +1,30 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN pins_bad ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 400000 300000 ) ;
+PINS 4 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal3 ( -360 -100 ) ( 360 100 )
+        + PLACED ( 360 200000 ) N ;
+    - smp0_valid + NET smp0_valid + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -500 ) ( 100 500 )
+        + FIXED ( 250000 151000 ) N ;
+    - res_valid + NET res_valid + DIRECTION OUTPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 120000 150000 ) N ;
+    - flag_valid + NET flag_valid + DIRECTION OUTPUT + USE SIGNAL
+      + ANTENNAPINDIFFAREA 0.5 LAYER Metal2
+      + PORT
+        + LAYER Metal2 ( -100 -360 ) ( 100 360 )
+        + PLACED ( 100000 299640 ) N ;
+END PINS
+BLOCKAGES 2 ;
+    - LAYER Metal2 RECT ( 200000 0 ) ( 400000 150000 ) ;
+    - LAYER Metal3 RECT ( 200000 0 ) ( 400000 150000 ) ;
+END BLOCKAGES
+END DESIGN
