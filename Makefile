@@ -120,7 +120,7 @@ $(PLANE)/6_final.gds: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/6_final_
 
 # hand-off views, each timing corner in a session of its own
 PLANE_VIEWS := $(PLANE)/views
-PLANE_VIEW_FLOW := flow/plane/views.tcl flow/plane/abstract_straps.tcl $(PLANE_LATE_FLOW)
+PLANE_VIEW_FLOW := flow/plane/views.tcl flow/plane/abstract_straps.tcl flow/common/abstract.tcl $(PLANE_LATE_FLOW)
 
 $(PLANE_VIEWS)/btt_plane.lef: export FLOW_VIEW := layout
 $(PLANE_VIEWS)/btt_plane.lef: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_layout,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
@@ -177,21 +177,28 @@ signoff-top: gds-top views-plane
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each with the
 # record renewed, and the project's own checks. Every step runs even when an earlier one
 # fails, and the summary lists each.
-SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat check-scan netlist-sim \
-  power-ratio ir-maps
+SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat hold-paths check-scan \
+  netlist-sim power-ratio ir-maps check-notch
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+SIGNOFF_RUN_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)/signoff_logs
 	: > $(SIGNOFF_SUMMARY)
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record > $(BUILD)/signoff_logs/$$step.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" > $(BUILD)/signoff_logs/$$step.log 2>&1; \
 	  then echo "PASS $$step"; else echo "FAIL $$step (log $(BUILD)/signoff_logs/$$step.log)"; fi | tee -a $(SIGNOFF_SUMMARY); \
 	done
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-plane.log $(BUILD)/signoff_logs/signoff-top.log | tee -a $(SIGNOFF_SUMMARY) || true
 	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -eq 2
+
+# A release: the whole sign-off with both runs at the release bars, then the hand-off.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="--record --release"
+	$(MAKE) --no-print-directory handoff
 
 equivalence-plane: $(PLANE)/5_place.odb
 	$(call equivalence,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE)/5_place.v,$(PLANE_LIBS))
@@ -238,7 +245,7 @@ $(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(call stamp,$(TOP)/stamps/6_final,$(TOP_
 
 # the top's hand-off views, each timing corner in a session of its own
 TOP_VIEWS := $(TOP)/views
-TOP_VIEW_FLOW := flow/top/views.tcl constraints/btt_top/common.sdc $(TOP_LATE_FLOW)
+TOP_VIEW_FLOW := flow/top/views.tcl flow/common/abstract.tcl constraints/btt_top/common.sdc $(TOP_LATE_FLOW)
 
 views-top: $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TOP_VIEWS)/btt_top$(view))
 
@@ -551,6 +558,44 @@ check-flat-timing-bad: gds-top views-plane
 	  && { tail -5 $(FLAT)/timing_bad.log; echo "flat timing passed a core clock of 7.0 ns"; exit 1; } || true
 	grep '^FAIL flat_timing func slow: setup slack' $(FLAT)/timing_bad.log
 
+# worst hold paths at the fast corner, the top on the partition's timing view and the flat design
+HOLD := $(BUILD)/hold
+HOLD_PATHS = sta -no_splash -no_init -exit scripts/hold_paths.tcl
+HOLD_LEVELS := top flat
+
+.PHONY: hold-paths hold-paths-bad
+
+# One session for each level and mode, the three modes of a level side by side. The
+# summary fails on a session that failed or left no table.
+hold-paths: gds-top views-plane
+	mkdir -p $(HOLD)
+	rm -f $(HOLD)/hold_*
+	for level in $(HOLD_LEVELS); do \
+	  for mode in $(TOP_MODES); do \
+	    $(FLAT_INPUTS) CHECK_VIEWS=$(PLANE_VIEWS) CHECK_LEVEL=$$level CHECK_MODE=$$mode CHECK_CORNER=fast \
+	      CHECK_SDC=constraints/btt_top/$$mode.sdc CHECK_REPORT=$(HOLD)/hold_$${level}_$$mode.rpt \
+	      $(HOLD_PATHS) > $(HOLD)/hold_$${level}_$$mode.log 2>&1 & \
+	  done; \
+	  wait; \
+	done
+	CHECK_SUMMARY="$(foreach level,$(HOLD_LEVELS),$(foreach mode,$(TOP_MODES),$(HOLD)/hold_$(level)_$(mode).rpt))" \
+	  CHECK_REPORT=$(HOLD)/hold_paths.rpt $(HOLD_PATHS)
+
+# A hold uncertainty of 0.3 ns must fail the session, and its report the summary.
+hold-paths-bad: gds-top views-plane
+	mkdir -p $(HOLD)
+	rm -f $(HOLD)/bad_*
+	$(FLAT_INPUTS) CHECK_VIEWS=$(PLANE_VIEWS) CHECK_LEVEL=top CHECK_MODE=func CHECK_CORNER=fast \
+	  CHECK_SDC="constraints/btt_top/func.sdc tests/cases/hold_uncertainty_high.sdc" CHECK_REPORT=$(HOLD)/bad_top_func.rpt \
+	  $(HOLD_PATHS) > $(HOLD)/bad_top_func.log 2>&1 \
+	  && { tail -5 $(HOLD)/bad_top_func.log; echo "the hold paths passed a hold uncertainty of 0.3 ns"; exit 1; } || true
+	grep '^FAIL hold_paths top func fast: worst slack -' $(HOLD)/bad_top_func.log
+	CHECK_SUMMARY="$(HOLD)/bad_top_func.rpt $(HOLD)/bad_missing.rpt" CHECK_REPORT=$(HOLD)/bad_summary.rpt \
+	  $(HOLD_PATHS) > $(HOLD)/bad_summary.log 2>&1 \
+	  && { echo "the summary passed a failed session and a missing report"; exit 1; } || true
+	grep '^FAIL hold_paths: top func fast did not pass' $(HOLD)/bad_summary.log
+	grep '^FAIL hold_paths: no report $(HOLD)/bad_missing.rpt' $(HOLD)/bad_summary.log
+
 # the top's tree on the partition's timing views, every clock at both corners
 check-clock-tree-top: gds-top views-plane
 	mkdir -p $(FLAT)
@@ -589,77 +634,59 @@ check-clock-tree-bad-top: gds-top views-plane
 
 .PHONY: power-ratio power-ratio-bad ir-maps ir-maps-bad
 
-# gate-level activity run of the flat final netlist, dumped over one window
+# threads of the activity runs and the drop analysis
 ACTIVITY_THREADS ?= 3
-ACTIVITY_VERILATE = verilator --binary --timing --trace --trace-underscore -j $(ACTIVITY_THREADS) \
-	-MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" --timescale 1ns/1ps \
-	-Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	-DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique --top-module btt_activity
-ACTIVITY_RUN_FLAGS = +verilator+seed+1 +verilator+rand+reset+2
 
 # power ratios and static drop of the final layouts
 POWER := $(BUILD)/power
 POWER_SCOPE := btt_activity/bench/dut
 POWER_INPUTS := $(PLANE)/6_final.odb $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_typ.lib $(PLANE_VIEWS)/btt_plane.lef
+POWER_BENCH := rtl/common/btt_coeff_pkg.sv model/btt_model_pkg.sv tb/btt_tb.sv tb/btt_activity.sv
 
-# Liberty-derived cell models, since the kit's own do not run in Verilator
-$(POWER)/cells/sg13g2_cells.v: scripts/cell_models.py
-	mkdir -p $(dir $@)
-	python3 scripts/cell_models.py $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_slgcp_1 $@
-
-POWER_SOURCES = $(POWER)/cells/sg13g2_cells.v $(BENCH_MODELS) $(PLANE)/6_final.v $(TOP)/6_final.v \
-	rtl/common/btt_coeff_pkg.sv model/btt_model_pkg.sv tb/btt_tb.sv tb/btt_activity.sv
-
-$(POWER)/sim/Vbtt_activity: $(POWER_INPUTS) $(POWER)/cells/sg13g2_cells.v $(BENCH_MODELS) \
-	rtl/common/btt_coeff_pkg.sv model/btt_model_pkg.sv tb/btt_tb.sv tb/btt_activity.sv
+# the flat netlist with the kit's cell models, listed as for the netlist simulations
+$(POWER)/activity.f: $(POWER_INPUTS) $(POWER_BENCH)
 	mkdir -p $(POWER)
-	printf '%s\n' $(POWER_SOURCES) > $(POWER)/sources.f
-	$(ACTIVITY_VERILATE) -Mdir $(POWER)/sim -o Vbtt_activity -f $(POWER)/sources.f > $(POWER)/sim_build.log 2>&1 \
-	  || { tail -30 $(POWER)/sim_build.log; false; }
+	$(call netsim_list,$(BENCH_SRAM),$(NETSIM_CELLS) $(PLANE)/6_final.v $(TOP)/6_final.v,$(POWER_BENCH)) > $@
 
 # One window of a bench run. The run must pass, the window must close before the run ends
-# and start after the figure that marks the steady state. The dump goes on to the end of
-# the run, so it is cut at the end of the window.
+# and start after the figure that marks the steady state. The dump is cut at the end of the
+# window, before the $dumpoff block, whose unknown values would count as transitions.
 # arguments: window, test, seed, start in ns, length in ns, figure of the steady state
 define activity_window
-$(POWER)/sim/Vbtt_activity $(ACTIVITY_RUN_FLAGS) +test=$(2) +seed=$(3) $(BENCH_PERIOD) \
-  +window_from_ns=$(4) +window_ns=$(5) +vcd=$(POWER)/$(1)_run.vcd > $(POWER)/$(1).log 2>&1
+$(call simulate_activity,$(POWER)/activity.f,+test=$(2) +seed=$(3) $(BENCH_PERIOD) \
+  +window_from_ns=$(4) +window_ns=$(5) +vcd=$(POWER)/$(1)_run.vcd,$(POWER)/$(1).log)
 $(BENCH_VERDICT) $(POWER)/$(1).log
 awk -v from=$(4) -v figure=$(6) '$$1 == "FIGURE" && $$2 == figure {start = $$3} $$1 == "WINDOW" && $$2 == "to_ns" {closed = 1} \
   END {if (!closed) {print "window not closed before the run ended"; exit 1} \
        if (figure != "" && (start == "" || start > from)) {print "window starts before " figure; exit 1}}' $(POWER)/$(1).log
-grep -q '^$$timescale 1ps' $(POWER)/$(1)_run.vcd
-awk -v end=$$(( ($(4) + $(5)) * 1000 )) '/^#[0-9]/ && substr($$0, 2) + 0 > end {exit} {print}' \
+grep -qE '^\$$timescale 1 ?ps' $(POWER)/$(1)_run.vcd
+awk -v end=$$(( ($(4) + $(5)) * 1000 )) '/^\$$dumpoff/ {exit} /^#[0-9]/ && substr($$0, 2) + 0 > end {exit} {print}' \
   $(POWER)/$(1)_run.vcd > $(POWER)/$(1).vcd
 rm $(POWER)/$(1)_run.vcd
 endef
 
 # Three turns (576 cycles each) per window: full load after the trackers settle, idle and
 # partial load after their runs' FIGURE lines.
-$(POWER)/full.vcd: $(POWER)/sim/Vbtt_activity
+$(POWER)/full.vcd: $(POWER)/activity.f
 	$(call activity_window,full,workload,1,168000,14400,)
 
-$(POWER)/idle.vcd: $(POWER)/sim/Vbtt_activity
+$(POWER)/idle.vcd: $(POWER)/activity.f
 	$(call activity_window,idle,idle,3,10000,14400,idle_from_ns)
 
-$(POWER)/partial.vcd: $(POWER)/sim/Vbtt_activity
+$(POWER)/partial.vcd: $(POWER)/activity.f
 	$(call activity_window,partial,partial,4,20000,14400,partial_from_ns)
 
-# The top keeps only its slow and fast extractions, which scale capacitance by 1.12 and
-# 0.88, so the typical one is the slow file at a scale of 1.
-$(POWER)/btt_top_typ.spef: $(POWER_INPUTS)
-	mkdir -p $(POWER)
-	sed 's/^\*C_UNIT 1\.12 PF$$/*C_UNIT 1 PF/' $(TOP)/6_4_eco_routed_slow.spef > $@.run
-	grep -qx '\*C_UNIT 1 PF' $@.run
-	mv $@.run $@
+# The typical extractions of both levels come from their typical timing-view stages.
+TOP_TYP_SPEF := $(TOP_VIEWS)/btt_top_typ.spef
+$(TOP_TYP_SPEF): $(TOP_VIEWS)/btt_top_typ.lib
 
 POWER_RATIO = POWER_NETLISTS="$(PLANE)/6_final.v $(TOP)/6_final.v" POWER_SDC=constraints/btt_top/func.sdc \
-	POWER_TOP_SPEF=$(POWER)/btt_top_typ.spef POWER_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
+	POWER_TOP_SPEF=$(TOP_TYP_SPEF) POWER_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
 	POWER_SCOPE=$(POWER_SCOPE) nice sta -no_splash -exit scripts/power_ratio.tcl
 
 # The log keeps the script's exit status, so that the drop analysis can use the partition
 # powers of a run whose ratios fail.
-$(POWER)/power_ratio.log: $(POWER)/full.vcd $(POWER)/idle.vcd $(POWER)/partial.vcd $(POWER)/btt_top_typ.spef scripts/power_ratio.tcl
+$(POWER)/power_ratio.log: $(POWER)/full.vcd $(POWER)/idle.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) $(PLANE_VIEWS)/btt_plane_typ.lib scripts/power_ratio.tcl
 	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/idle.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
 	  POWER_REPORTS=$(POWER) $(POWER_RATIO) > $@.run 2>&1 && status=0 || status=$$?; echo "exit $$status" >> $@.run
 	mv $@.run $@
@@ -669,7 +696,7 @@ power-ratio: $(POWER)/power_ratio.log
 	tail -1 $< | grep -qx 'exit 0'
 
 # the full-load window given as idle must fail both the ratio and the memory check
-power-ratio-bad: $(POWER)/full.vcd $(POWER)/partial.vcd $(POWER)/btt_top_typ.spef scripts/power_ratio.tcl
+power-ratio-bad: $(POWER)/full.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) $(PLANE_VIEWS)/btt_plane_typ.lib scripts/power_ratio.tcl
 	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/full.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
 	  POWER_REPORTS=$(POWER)/bad $(POWER_RATIO) > $(POWER)/power_ratio_bad.log 2>&1 \
 	  && { tail -5 $(POWER)/power_ratio_bad.log; echo "the check passed full load as idle"; exit 1; } || true
@@ -688,7 +715,7 @@ IR_LEVEL=plane IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(PLANE_MEMORIES)" IR_
   $(IR_ANALYSIS) > $(1)/ir_plane.log 2>&1 || { tail -20 $(1)/ir_plane.log; false; }
 grep -E '^(plane|partition) ' $(1)/ir_plane.log
 IR_LEVEL=top IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(TOP_MEMORIES)" IR_BLOCK_LEFS=$(PLANE_VIEWS)/btt_plane.lef \
-  IR_DEF=$(TOP)/6_final.def IR_SDC=constraints/btt_top/func.sdc IR_SPEF=$(POWER)/btt_top_typ.spef \
+  IR_DEF=$(TOP)/6_final.def IR_SDC=constraints/btt_top/func.sdc IR_SPEF=$(TOP_TYP_SPEF) \
   IR_PARTITIONS=$(POWER)/partition_power.txt IR_SCOPE=$(POWER_SCOPE) IR_VCD=$(POWER)/full.vcd \
   IR_MAP_LAYERS="Metal1 TopMetal1" IR_LOWER=$(1)/ir_plane.txt $(IR_ANALYSIS) > $(1)/ir_top.log 2>&1 || true
 grep -E '^(top|VDD|VSS|FAIL|static) ' $(1)/ir_top.log || tail -20 $(1)/ir_top.log
@@ -703,3 +730,56 @@ ir-maps-bad: $(POWER)/power_ratio.log scripts/ir_maps.tcl
 	$(call ir_levels,$(POWER)/bad,40)
 	! grep -q '^static drop passes' $(POWER)/bad/ir_top.log
 	diff <(grep -o '^FAIL .*' $(POWER)/bad/ir_top.log | sort -u) tests/cases/ir_scale_high.expected
+
+# the top's L outline: abstract, final DEF and merged layout must leave the notch free
+NOTCH_CHECK = klayout -b -r scripts/check_notch.py -rd map_file=$(LAYER_MAP) -rd def_file=$(TOP)/6_final.def
+NOTCH_BAD := $(BUILD)/notch_bad
+
+.PHONY: check-notch check-notch-bad
+
+check-notch: gds-top views-top
+	$(NOTCH_CHECK) -rd gds_file=$(TOP)/6_final.gds -rd lef_file=$(TOP_VIEWS)/btt_top.lef
+
+# Two shapes in the notch, one of them a level down, and an obstruction and a pin moved into it
+# must fail the check with exactly the listed messages. A shape that only touches the notch's
+# edge must not.
+check-notch-bad: gds-top views-top
+	mkdir -p $(NOTCH_BAD)
+	klayout -b -r tests/cases/notch_bad.py -rd gds_in=$(TOP)/6_final.gds -rd lef_in=$(TOP_VIEWS)/btt_top.lef \
+	  -rd gds_out=$(NOTCH_BAD)/btt_top.gds -rd lef_out=$(NOTCH_BAD)/btt_top.lef
+	$(NOTCH_CHECK) -rd gds_file=$(NOTCH_BAD)/btt_top.gds -rd lef_file=$(NOTCH_BAD)/btt_top.lef > $(NOTCH_BAD)/check.log 2>&1 \
+	  && { cat $(NOTCH_BAD)/check.log; echo "the check passed shapes in the notch"; exit 1; } || true
+	diff <(grep '^FAIL' $(NOTCH_BAD)/check.log) tests/cases/notch_bad.expected
+
+.PHONY: pin-table pin-table-bad tap-table tap-table-bad
+
+# the top's pins and supply taps for the integration notes
+GENERATED_AT = --commit $$(git describe --always --dirty)
+
+pin-table: $(TOP)/6_final.odb
+	mkdir -p doc/generated
+	python3 scripts/pin_table.py $(TOP)/6_final.def doc/generated/btt_top_pins.rst $(GENERATED_AT)
+
+# A pin off every edge and a line that the reader does not know must both fail.
+pin-table-bad:
+	mkdir -p $(BUILD)
+	python3 scripts/pin_table.py tests/cases/pins_bad.def $(BUILD)/pins_bad.rst --commit test > $(BUILD)/pins_bad.log 2>&1 \
+	  && { cat $(BUILD)/pins_bad.log; echo "the pin table passed tests/cases/pins_bad.def"; exit 1; } || true
+	diff <(grep '^FAIL' $(BUILD)/pins_bad.log) tests/cases/pins_bad.expected
+
+# The currents come from the top's sign-off run, which must have read the same layout.
+tap-table: $(TOP)/6_final.odb
+	mkdir -p doc/generated
+	python3 scripts/tap_table.py $(TOP)/6_final.def $(TOP_SIGNOFF)/ir $(TOP_SIGNOFF)/report.json \
+	  doc/generated/btt_top_taps.rst $(GENERATED_AT)
+
+# The partition's sign-off run given for the top's must fail on the layout and on both rails.
+tap-table-bad: $(TOP)/6_final.odb
+	mkdir -p $(BUILD)
+	python3 scripts/tap_table.py $(TOP)/6_final.def $(PLANE_SIGNOFF)/ir $(PLANE_SIGNOFF)/report.json \
+	  $(BUILD)/taps_bad.rst --commit test > $(BUILD)/taps_bad.log 2>&1 \
+	  && { cat $(BUILD)/taps_bad.log; echo "the tap table passed the partition's sign-off run"; exit 1; } || true
+	diff <(grep '^FAIL' $(BUILD)/taps_bad.log | sed -E 's#$(BUILD)/#build/#g; s/\b[0-9]+(\.[0-9]+)?\b/N/g') \
+	  tests/cases/taps_wrong_run.expected
+
+include handoff.mk

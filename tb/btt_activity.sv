@@ -2,8 +2,8 @@ module btt_activity;
 
   btt_tb bench ();
 
-  // The dump opens at the start of the window and the run goes on to its verdict. Since
-  // $dumpoff has no effect in Verilator, the dump is cut at the end of the window afterwards.
+  // The dump opens at the start of the window and stops at its end, and the run goes on to
+  // its verdict. The $dumpoff block of unknown values is cut off the dump afterwards.
   initial begin
     real from_ns;
     real length_ns;
