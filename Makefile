@@ -180,25 +180,29 @@ signoff-top: gds-top views-plane
 SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat hold-paths check-scan \
   netlist-sim power-ratio ir-maps check-notch
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
-SIGNOFF_RUN_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)/signoff_logs
 	: > $(SIGNOFF_SUMMARY)
 	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS="$(SIGNOFF_RUN_FLAGS)" > $(BUILD)/signoff_logs/$$step.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record > $(BUILD)/signoff_logs/$$step.log 2>&1; \
 	  then echo "PASS $$step"; else echo "FAIL $$step (log $(BUILD)/signoff_logs/$$step.log)"; fi | tee -a $(SIGNOFF_SUMMARY); \
 	done
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-plane.log $(BUILD)/signoff_logs/signoff-top.log | tee -a $(SIGNOFF_SUMMARY) || true
 	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -eq 2
 
-# A release: the whole sign-off with both runs at the release bars, then the hand-off.
+# A release: the whole sign-off, which renews the record, then both levels' sign-off at the
+# release bars, which compare their figures with that record, then the hand-off of what
+# the release runs passed.
+RELEASE_SIGNOFF := PLANE_SIGNOFF=$(BUILD)/signoff/release/btt_plane TOP_SIGNOFF=$(BUILD)/signoff/release/btt_top
+
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="--record --release"
-	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory signoff-plane signoff-top SIGNOFF_FLAGS=--release $(RELEASE_SIGNOFF)
+	$(MAKE) --no-print-directory handoff $(RELEASE_SIGNOFF)
 
 equivalence-plane: $(PLANE)/5_place.odb
 	$(call equivalence,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE)/5_place.v,$(PLANE_LIBS))
