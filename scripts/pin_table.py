@@ -8,9 +8,8 @@ from collections import defaultdict
 NUMBER = r"-?\d+(?:\.\d+)?"
 POINT = rf"\(\s*({NUMBER})\s+({NUMBER})\s*\)"
 
-# A signal pin may stand this far inside its edge: the sample pins keep 0.5 um off the
-# notch, whose blockage covers every routing layer.
-SIGNAL_REACH_UM = 1.0
+# A signal pin must touch its edge, the notch's edges included.
+SIGNAL_REACH_UM = 0.0
 
 # orientation: x and y of a shape point in the pin's frame
 TRANSFORMS = {
@@ -72,7 +71,7 @@ def read_def(path, failures):
         failures.add(f"cannot read {path}: {error.strerror}")
         failures.exit_if_any()
 
-    design = {"units": None, "die": None, "pins": [], "blockages": [], "declared": None}
+    design = {"units": None, "die": None, "pins": [], "blockages": [], "placement": [], "declared": None}
     section = None
     pin = None
     port = None
@@ -102,7 +101,10 @@ def read_def(path, failures):
         if section == "BLOCKAGES":
             if line == "END BLOCKAGES":
                 section = None
-            elif match := re.match(rf"- LAYER (\S+)(?: \+ \S+)* RECT {POINT} {POINT} ;$", line):
+            elif match := re.match(rf"- PLACEMENT RECT {POINT} {POINT} ;$", line):
+                x1, y1, x2, y2 = (float(value) for value in match.groups())
+                design["placement"].append((min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+            elif match := re.match(rf"- LAYER (\S+)(?: \+ \S+(?: \d+)?)* RECT {POINT} {POINT} ;$", line):
                 layer = match.group(1)
                 x1, y1, x2, y2 = (float(value) for value in match.groups()[1:])
                 design["blockages"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
@@ -178,18 +180,31 @@ def read_def(path, failures):
 
 def outline_edges(design):
     # Boundary of the die less its notches, as merged segments that each face one way.
-    # A notch is a rectangle blocked on every routing layer of the blockage list.
+    # A notch is a hard placement blockage in a corner of the die that every layer of the
+    # blockage list blocks too, up to a band of the layer's spacing (2 um at most) along its edges.
     die = design["die"]
     if len(die) == 2:
         (x1, y1), (x2, y2) = die
         polygon = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
     else:
         polygon = die
-    layers_by_rect = defaultdict(set)
-    for layer, *rect in design["blockages"]:
-        layers_by_rect[tuple(rect)].add(layer)
+    die_x1, die_y1 = min(x for x, _ in polygon), min(y for _, y in polygon)
+    die_x2, die_y2 = max(x for x, _ in polygon), max(y for _, y in polygon)
+    die_corners = {(die_x1, die_y1), (die_x2, die_y1), (die_x1, die_y2), (die_x2, die_y2)}
+    band = 2 * design["units"]
     all_layers = set(layer for layer, *_ in design["blockages"])
-    notches = [rect for rect, layers in layers_by_rect.items() if layers == all_layers]
+
+    def blocked_on(rect):
+        layers = set()
+        for layer, *box in design["blockages"]:
+            if all(0 <= box[index] - rect[index] <= band for index in (0, 1)) \
+                    and all(0 <= rect[index] - box[index] <= band for index in (2, 3)):
+                layers.add(layer)
+        return layers
+
+    notches = [rect for rect in design["placement"]
+               if {(rect[0], rect[1]), (rect[2], rect[1]), (rect[0], rect[3]), (rect[2], rect[3])} & die_corners
+               and all_layers and blocked_on(rect) == all_layers]
 
     xs = sorted(set([x for x, _ in polygon] + [value for rect in notches for value in (rect[0], rect[2])]))
     ys = sorted(set([y for _, y in polygon] + [value for rect in notches for value in (rect[1], rect[3])]))
@@ -389,7 +404,7 @@ def main():
     if notches:
         outline += " less " + " and ".join(f"the notch from {corner(*rect[:2])} to {corner(*rect[2:])}"
                                            for rect in notches)
-        outline += ", which is blocked on every routing layer"
+        outline += ", which is blocked for cells and on every routing layer, each layer from one spacing inside the notch's inner edges"
     out += [
         outline + ".",
         "Positions are pin centres from the lower-left corner of the box, and the inset is the distance "

@@ -12,7 +12,7 @@ PINS 4 ;
     - smp0_valid + NET smp0_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
-        + FIXED ( 250000 151000 ) N ;
+        + FIXED ( 250000 150500 ) N ;
     - res_valid + NET res_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
@@ -23,8 +23,9 @@ PINS 4 ;
         + LAYER Metal2 ( -100 -360 ) ( 100 360 )
         + PLACED ( 100000 299640 ) N ;
 END PINS
-BLOCKAGES 2 ;
-    - LAYER Metal2 RECT ( 200000 0 ) ( 400000 150000 ) ;
-    - LAYER Metal3 RECT ( 200000 0 ) ( 400000 150000 ) ;
+BLOCKAGES 3 ;
+    - PLACEMENT RECT ( 200000 0 ) ( 400000 150000 ) ;
+    - LAYER Metal2 + DESIGNRULEWIDTH 200 RECT ( 200210 0 ) ( 400000 149790 ) ;
+    - LAYER Metal3 + DESIGNRULEWIDTH 200 RECT ( 200210 0 ) ( 400000 149790 ) ;
 END BLOCKAGES
 END DESIGN
