@@ -681,8 +681,11 @@ $(POWER)/partial.vcd: $(POWER)/activity.f
 	$(call activity_window,partial,partial,4,20000,14400,partial_from_ns)
 
 # The typical extractions of both levels come from their typical timing-view stages.
+# The stage writes the SPEF ahead of the Liberty, so the SPEF takes the Liberty's date.
 TOP_TYP_SPEF := $(TOP_VIEWS)/btt_top_typ.spef
 $(TOP_TYP_SPEF): $(TOP_VIEWS)/btt_top_typ.lib
+	test -s $@
+	touch -r $< $@
 
 POWER_RATIO = POWER_NETLISTS="$(PLANE)/6_final.v $(TOP)/6_final.v" POWER_SDC=constraints/btt_top/func.sdc \
 	POWER_TOP_SPEF=$(TOP_TYP_SPEF) POWER_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
