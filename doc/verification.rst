@@ -161,30 +161,34 @@ It fails on negative slack, an unconstrained endpoint or a constraint that match
      - Setup (ns)
      - Hold (ns)
    * - func, slow
-     - +0.663
-     - +0.150
+     - +0.668
+     - +0.170
    * - shift, slow
-     - +3.640
-     - +0.150
+     - +3.916
+     - +0.170
    * - bist, slow
-     - +0.663
-     - +0.150
+     - +0.668
+     - +0.170
    * - func, fast
-     - +2.695
-     - +0.049
+     - +2.651
+     - +0.044
    * - shift, fast
-     - +6.718
-     - +0.050
+     - +6.811
+     - +0.051
    * - bist, fast
-     - +2.695
-     - +0.049
+     - +2.651
+     - +0.051
 
-The worst setup path lies in the partition, 0.129 ns worse than its own sign-off; the partition timed alone in the same timer on the same parasitics gives the same +0.663 ns, so the gap lies between the two timers and their extraction, not in the hierarchy.
-Hold inside the partition is 0.015 ns worse flat than at its sign-off.
+These figures come from ``make check-flat-timing`` on the layouts of commit 296405d.
+The worst setup path lies in the partition, 0.082 ns below its own sign-off (+0.750 ns), because the router's extraction that flat timing reads finds about 3.6% more capacitance than sign-off's.
+Before sign-off read the kit's cell Liberty and the flow the kit's via resistance, the gap was 0.129 ns (run record Plane partition, flat setup slack against sign-off).
+Hold inside the partition is +0.051 ns flat against +0.047 ns at its sign-off.
+``make hold-paths`` lists the ten worst hold paths of the top and of the flat design in each mode at the fast corner, with their clock arrivals and class (run record Top and flat design, worst hold paths at the fast corner).
 ``make check-flat-timing-bad`` times the functional mode with a 7.0 ns core clock and must fail.
 
 The same target measures the clock trees of the top (on the partition's timing views) and flat: insertion delay and skew per group of sinks, and the slew at every pin of each tree, per mode and corner.
-Flat, the 22,042 sinks of ``clk`` are reached between 2.51 and 2.97 ns at the slow corner (0.46 ns apart, top and partition registers together) and between 1.05 and 1.19 ns at the fast corner; the worst slew on the tree is 0.245 ns.
+On the layouts of commit 296405d the 22,042 sinks of ``clk`` are reached flat between 2.35 and 3.04 ns at the slow corner (0.69 ns apart, top and partition registers together) and between 1.03 and 1.35 ns at the fast corner, and the worst slew on the tree is 0.337 ns at the slow corner, on a gated branch inside the partition.
+On the layouts of commit 3c9c37d the spread had been 0.46 ns and the worst slew 0.245 ns; the rebuild with the kit's via resistance widened both, and timing still closes at both levels and flat, but the cause was not traced.
 No constraint of either level limits the slew on clock paths, so the slew check can only fail on a limit given to it, which ``make check-clock-tree-bad`` and ``check-clock-tree-bad-top`` do with 20 ps.
 
 Surviving mutants
@@ -231,4 +235,7 @@ Known weaknesses
 - The netlist simulations (scan shift, reset check, BIST, activity) run without delays, so they cover connection and order, not timing.
 - The scan chains are checked by shifting only; no test patterns are generated and no fault coverage is measured.
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
-- Flat timing reads the partition's worst setup 0.129 ns lower than its sign-off does, on the same parasitics; the difference lies between the two timers and was not traced further.
+- The flat clock tree's spread grew from 0.46 to 0.69 ns, and its worst slew from 0.245 to 0.337 ns at the slow corner, when both levels were rebuilt with the kit's via resistance; the cause was not traced.
+- Flat timing reads the partition's worst setup about 0.08 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules. Which of the two is nearer silicon was not checked (run record Plane partition, flat setup slack against sign-off).
+- Port budgets count from the register at the mean clock arrival of the level's registers, which flat timing takes 0.17 ns earlier at the fast corner than the top alone does. The top covers it for ``scan_en`` with an earlier minimum arrival (run record Top, hold from scan_en in flat timing); the other ports pass flat and were not analysed beyond that.
+- The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.

@@ -210,18 +210,36 @@ Sign-off's extraction is the reference for parasitics, and the flow's via resist
 Fix
 ---
 
-Nothing in the flat check was changed, since it reads the right Liberty.
-The following changes are proposed, and each would rebuild the partition's views and the top.
+Three changes followed, each at its cause, and both levels were rebuilt from an empty build folder in the release run (``runs/release_1_0.rst``).
 
-- Sign-off reads the kit's cell Liberty at every corner. ``signoff/btt_plane.toml`` and ``signoff/btt_top.toml`` get one ``[[corner]]`` each for ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, with ``lib`` set to ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_CORNER.lib``. Corners belong to the locked part of the configuration, so the three names (the kit's defaults) may have to be added to the limits files as well. The partition's sign-off should then read +0.730 ns, as its own steps did here with that Liberty.
-- The flow's extraction restores the kit's via resistance. In ``read_routed_parasitics`` of ``flow/plane/corners.tcl`` and ``flow/top/corners.tcl``, ahead of ``extract_parasitics``, each cut layer gets ``[[ord::get_db_tech] findLayer LAYER] setResistance OHMS`` with the values of the kit's technology LEF above. The top's SPEF shows the same 2 ohm vias. On the present layout this moves the partition to +0.653 ns flat with the kit's Liberty.
-- Flat timing could read sign-off's parasitics of both levels (``build/signoff/NAME/parasitics/CORNER.spef``) in ``FLAT_INPUTS`` of the Makefile, with the corner names mapped in ``scripts/flat_timing.tcl``. The flat check and sign-off would then share one extraction, and the flat figure would be +0.730 ns.
-- The partition's SDC and port budgets need no change, because clock latency, uncertainty and input slews as seen in the top do not move this path. The worst setup path across a partition boundary has +1.245 ns flat (``scan_en`` to ``u_plane3/u_queue.g_entry[39].stored[20]/SCE``).
+- Sign-off reads the kit's cell Liberty. Each level's configuration names the kit's file at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` under ``[[corner]]``, so sign-off and the flow read the same cells. No locked limit had to change. On the layout of this record, sign-off with the kit's Liberty gave +0.730 ns of setup and +0.051 ns of hold for the partition (``--only slack,corners``), as the sessions above did.
+- The flow keeps the kit's via resistance. ``read_rc`` in ``flow/common/kit.tcl`` sources the platform's RC script and then sets every cut layer back to the technology LEF's resistance, in every stage and not only in the extraction, so the estimates that placement and repair use see the same vias.
+- The first rebuild with these changes left nine reset pins of the top (``u_history.growth_b_capture[*]/RESET_B`` behind ``rebuffer203``) at 2.667 ns of slew in sign-off, over the cells' 2.507 ns, while the flow had seen them just under the limit. Sign-off's derates and its own extraction raise a long net's slew by about 6%, so the flow now repairs slew to 2.25 ns (``max_slew`` in ``flow/common/kit.tcl``).
+
+The partition's SDC and port budgets were not changed, because its worst path does not move in context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, func, slow corner
+     - Before (commit 3c9c37d)
+     - Release run (commit f99b1ac)
+   * - Sign-off setup slack
+     - +0.792 (platform's Liberty)
+     - +0.750 (kit's Liberty)
+   * - Flat setup slack of the partition
+     - +0.663
+     - +0.668
+   * - Gap
+     - 0.129
+     - 0.082
+
+The remaining gap is the router's extraction, which still finds about 3.6% more capacitance than sign-off's on the same rules, so flat timing stays the more pessimistic of the two.
 
 Not checked
 -----------
 
-Only the func mode at the slow corner was traced, and sign-off was not rerun with the kit's Liberty, so the configuration above is unvalidated.
+Only the func mode at the slow corner was traced.
 The top's flat setup (+0.686 ns against +0.945 ns at its own sign-off) rises to +0.879 ns with the platform's Liberty, and the remaining 0.066 ns was not traced.
 The partition's flat hold (+0.049 ns against +0.064 ns at the fast corner) was not traced. The fast and typical Liberty files differ between kit and platform in the same way.
 The router's excess capacitance was not compared against a field solver, so which extraction is closer to silicon is open. Sign-off's is taken as the reference because it judges the design.

@@ -177,3 +177,69 @@ The slow corner was not listed.
 Its worst hold slack is +0.130 at the top's sign-off and +0.150 flat.
 Why the partition's write paths read 10 to 26 ps lower flat than at the partition's own sign-off was not traced, though its Liberty and extraction differ in the same way as the top's.
 Paths beyond the worst 500 endpoints of each path group were not classified.
+
+On the rebuilt top
+------------------
+
+The release candidate of commit f99b1ac failed flat hold on ``scan_en`` into aclk registers (run record Top, hold from scan_en in flat timing), and the top was rebuilt on commit 296405d with an earlier minimum arrival on that port.
+``make hold-paths`` on that layout passed every level and mode; the func mode at the fast corner is below, first the top on the partition's view and then flat.
+The other modes give the same classes and figures within 1 ps, except that no ``scan_en`` path is timed in shift and bist.
+
+top, func, fast
+
+========================================  ==============================================  ======  =======  ======  ==============
+start                                     end                                             launch  capture  slack   class
+========================================  ==============================================  ======  =======  ======  ==============
+``u_history.u_march.op_write$_DFF_P_/Q``  ``u_history.u_growth_sram.u_macro/A_BIST_WEN``  1.140   1.222    +0.055  gated branches
+``u_history.u_march.op_write$_DFF_P_/Q``  ``u_history.u_growth_sram.u_macro/B_BIST_WEN``  1.140   1.222    +0.055  gated branches
+``s_axi_wdata[12]``                       ``u_axi.command_data[12]$_DFFE_PP_/D``          1.037   1.165    +0.057  input port
+``s_axi_wdata[5]``                        ``u_axi.command_data[5]$_DFFE_PP_/D``           1.037   1.164    +0.057  input port
+``s_axi_wdata[3]``                        ``u_axi.command_data[3]$_DFFE_PP_/D``           1.037   1.165    +0.058  input port
+``s_axi_wstrb[1]``                        ``u_axi.command_strobe[1]$_DFFE_PP_/D``         1.037   1.163    +0.061  input port
+``s_axi_wstrb[0]``                        ``u_axi.command_strobe[0]$_DFFE_PP_/D``         1.037   1.163    +0.061  input port
+``s_axi_wdata[14]``                       ``u_axi.command_data[14]$_DFFE_PP_/D``          1.037   1.164    +0.061  input port
+``s_axi_araddr[6]``                       ``u_axi.read_address[6]$_DFFE_PP_/D``           1.037   1.163    +0.062  input port
+``s_axi_wdata[15]``                       ``u_axi.command_data[15]$_DFFE_PP_/D``          1.037   1.165    +0.062  input port
+========================================  ==============================================  ======  =======  ======  ==============
+
+==============  =========  ======  ==============================================  ==============================================
+class           endpoints  slack   start                                           end
+==============  =========  ======  ==============================================  ==============================================
+gated branches  320        +0.055  ``u_history.u_march.op_write$_DFF_P_/Q``        ``u_history.u_growth_sram.u_macro/A_BIST_WEN``
+input port      164        +0.057  ``s_axi_wdata[12]``                             ``u_axi.command_data[12]$_DFFE_PP_/D``
+same branch     265        +0.072  ``u_bist.u_status_sync.first_stage$_DFF_P_/Q``  ``u_bist.u_status_sync.q$_DFF_P_/D``
+scan chain      503        +0.080  ``u_result_fifo.store[1][24]$_DFFE_PP_/Q``      ``u_history.growth_a_capture[31]$_DFF_P_/SCD``
+output port     38         +0.203  ``u_axi.s_axi_bvalid$_DFF_P_/Q``                ``s_axi_bvalid``
+clk to aclk     114        +0.288  ``u_bist.pass[16]$_DFFE_PP_/Q``                 ``u_axi.s_axi_rdata[16]$_DFFE_PP_/D``
+==============  =========  ======  ==============================================  ==============================================
+
+flat, func, fast
+
+===================================================  ========================================================  ======  =======  ======  ===========
+start                                                end                                                       launch  capture  slack   class
+===================================================  ========================================================  ======  =======  ======  ===========
+``scan_en``                                          ``u_tracker.s1_partial[1][22]$_DFF_P_/SCE``               0.791   1.228    +0.044  input port
+``scan_en``                                          ``u_tracker.s1_partial[1][21]$_DFF_P_/SCE``               0.791   1.228    +0.044  input port
+``scan_en``                                          ``u_tracker.s1_partial[1][20]$_DFF_P_/SCE``               0.791   1.228    +0.046  input port
+``scan_en``                                          ``u_tracker.s1_partial[3][11]$_DFF_P_/SCE``               0.791   1.228    +0.046  input port
+``u_plane0/u_engine.u_rotate.im_out[15]$_DFF_P_/Q``  ``u_plane0/u_engine.g_bank[0].u_sram.u_macro/A_DIN[39]``  0.934   1.066    +0.051  same branch
+``u_plane1/u_engine.u_rotate.im_out[15]$_DFF_P_/Q``  ``u_plane1/u_engine.g_bank[0].u_sram.u_macro/A_DIN[39]``  0.934   1.066    +0.051  same branch
+``u_plane2/u_engine.u_rotate.im_out[15]$_DFF_P_/Q``  ``u_plane2/u_engine.g_bank[0].u_sram.u_macro/A_DIN[39]``  0.962   1.097    +0.051  same branch
+``u_plane3/u_engine.u_rotate.im_out[15]$_DFF_P_/Q``  ``u_plane3/u_engine.g_bank[0].u_sram.u_macro/A_DIN[39]``  0.966   1.101    +0.051  same branch
+``u_plane1/u_engine.bank_men[0]$_DFF_P_/Q``          ``u_plane1/u_engine.g_bank[0].u_sram.u_macro/A_MEN``      0.948   1.066    +0.053  same branch
+``u_plane0/u_engine.bank_men[0]$_DFF_P_/Q``          ``u_plane0/u_engine.g_bank[0].u_sram.u_macro/A_MEN``      0.948   1.066    +0.053  same branch
+===================================================  ========================================================  ======  =======  ======  ===========
+
+==============  =========  ======  ===================================================  ========================================================
+class           endpoints  slack   start                                                end
+==============  =========  ======  ===================================================  ========================================================
+input port      177        +0.044  ``scan_en``                                          ``u_tracker.s1_partial[1][22]$_DFF_P_/SCE``
+same branch     465        +0.051  ``u_plane0/u_engine.u_rotate.im_out[15]$_DFF_P_/Q``  ``u_plane0/u_engine.g_bank[0].u_sram.u_macro/A_DIN[39]``
+gated branches  218        +0.055  ``u_history.u_march.op_write$_DFF_P_/Q``             ``u_history.u_growth_sram.u_macro/A_BIST_WEN``
+scan chain      277        +0.080  ``u_result_fifo.store[1][24]$_DFFE_PP_/Q``           ``u_history.growth_a_capture[31]$_DFF_P_/SCD``
+clk to aclk     114        +0.203  ``scan_en``                                          ``u_axi.growth_ratio[14]$_DFFE_PP_/SCE``
+output port     38         +0.203  ``u_axi.s_axi_bvalid$_DFF_P_/Q``                     ``s_axi_bvalid``
+==============  =========  ======  ===================================================  ========================================================
+
+At the top the worst paths are the history march engine's write enable into the growth memory, behind gated branches, and AXI write data from the ports; flat, the worst is ``scan_en`` into the scan enables of the growth tracker (+0.044 ns), and ``scan_en`` into the aclk registers now holds +0.203 ns.
+The worst scan-chain path holds +0.080 ns, and the paths between ``clk`` and ``aclk`` at least +0.203 ns.

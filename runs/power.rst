@@ -1,10 +1,13 @@
 Power ratios and drop maps
 ==========================
 
-The idle and partial-load targets and the drop at 1.25 times full load are measured by the project's own scripts on the final layouts of both levels (commit 2b19902 for the top), with activity from the testbench run on the flat final netlist.
-``make power-ratio`` builds the flat netlist in Verilator with cell models from the typical Liberty, runs the bench's ``workload``, ``idle`` and ``partial`` runs, and dumps three turns of each: full load from 168.0 us, after the growth trackers have settled, idle from 10.0 us and partial load from 20.0 us, each after the run's own FIGURE line.
-Every dump annotates all 502,103 pins of the flat design, and each run ends with BENCH PASS.
-Power is then read at the typical corner with the partition's typical parasitics for each copy and the top's slow extraction at the nominal capacitance scale, since the top keeps no typical file.
+The idle and partial-load targets and the drop at 1.25 times full load are measured by the project's own scripts on the final layouts of both levels, with activity from the testbench run on the flat final netlist.
+The figures below come from the layouts of commit 296405d (the top) and f99b1ac (the partition), run by ``make power-ratio ir-maps`` (``runs/release_1_0.rst``).
+``make power-ratio`` runs the flat netlist in the simulator with the kit's cell models, in two states from a random start, as silicon powers up, and dumps three turns of the bench's ``workload``, ``idle`` and ``partial`` runs: full load from 168.0 us, after the growth trackers have settled, idle from 10.0 us and partial load from 20.0 us, each after the run's own FIGURE line.
+Every dump annotates all 502,685 pins of the flat design, and each run ends with BENCH PASS.
+Power is read at the typical corner with each level's typical extraction, which its typical timing-view stage writes (the partition's for each copy).
+
+Until commit f99b1ac the activity came from Verilator with cell models derived from the Liberty, and the top's power from its slow extraction at the nominal capacitance scale; on the same layout the two simulators gave the same idle power and full and partial load within 0.1% (``runs/activity_simulator.rst``).
 
 Ratios
 ------
@@ -19,21 +22,21 @@ Ratios
      - Against full load
      - Limit
    * - Full load, four planes of 64 bunches
-     - 159.70
-     - 40.31
-     - 119.39
+     - 159.66
+     - 40.29
+     - 119.37
      -
      -
    * - Idle, turn markers running
-     - 12.03
+     - 12.13
      - 0.004
-     - 12.02
-     - 10.1%
+     - 12.13
+     - 10.2%
      - 15%
    * - Partial load, one beam of 16 bunches
-     - 26.35
-     - 0.78
-     - 25.58
+     - 26.31
+     - 0.76
+     - 25.55
      - 21.4%
      - 40%
 
@@ -54,17 +57,17 @@ The sum adds the worst node of each level, which is pessimistic.
      - VDD
      - VSS
    * - Partition (activity of ``u_plane2``, the busiest)
-     - 1.01 mV (0.084%)
-     - 1.42 mV (0.118%)
+     - 0.88 mV (0.073%)
+     - 1.70 mV (0.142%)
    * - Top
      - 12.70 mV (1.058%)
      - 13.20 mV (1.100%)
    * - Sum, limit 2%
-     - 13.71 mV (1.143%)
-     - 14.62 mV (1.218%)
+     - 13.58 mV (1.131%)
+     - 14.90 mV (1.242%)
 
 ``make ir-maps-bad`` runs at 40 times full load and must fail on both rails.
-The maps are ``runs/pictures/btt_top_drop_vdd.png`` and ``btt_top_drop_vss.png`` (the top's TopMetal1, partitions included) and ``btt_plane_drop_vdd.png`` and ``btt_plane_drop_vss.png`` (the partition's Metal1).
+The maps of this run are ``runs/pictures/btt_top_drop_vdd.png`` and ``btt_top_drop_vss.png`` (the top's TopMetal1, partitions included) and ``btt_plane_drop_vdd.png`` and ``btt_plane_drop_vss.png`` (the partition's Metal1).
 On the top's earlier grid, before the partitions' straps were continued through the top, the same scripts gave 100 mV and 93 mV at the top.
 
 Not covered
