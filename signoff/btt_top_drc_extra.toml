@@ -1,2 +1,1 @@
 include = "signoff/btt_top_base.toml"
-name = "btt_top"
