@@ -496,18 +496,18 @@ Recomputed from the first synthesis of the complete RTL, 381,700 um2 of cells an
 At the planned aspect this is a core of 1,805.8 x 907.2 um (3,762 sites by 240 rows) and a die of 1,813.4 x 914.8 um.
 The bin row then ends 160 um short of the east edge, and the ring row is centred.
 
-The top's bounding box is 3,705.1 x 3,093.3 um, recomputed from the partition's size.
-The neighbour's capture block fills a notch of 1,819.7 x 1,871.5 um (30.2% of the box) at the south-east corner, which is blocked for placement and routing on every layer.
+The top's bounding box is 3,705.1 x 3,096.7 um, recomputed from the partition's size.
+The neighbour's capture block fills a notch of 1,819.7 x 1,874.9 um (29.7% of the box) at the south-east corner, which is blocked for placement, and for routing on every layer from one spacing of that layer inside its inner edges, so that the sample pins can touch it.
 A band of top logic 270.9 um high runs the full width just above the notch; the planned 220 um would have placed the top's 21,700 cells at about 81% density, and 270.9 um gives 55%.
 ``u_plane1``, mirrored about the y axis, and ``u_plane0`` sit side by side above the band with a 36 um channel between them, so that their pin corners open onto the band at the channel's foot.
-``u_plane2`` and ``u_plane3``, rotated 180 degrees, stand below the band in the west leg with a 36 um channel between them and a 36 um strip between them and the notch.
+``u_plane2`` and ``u_plane3``, rotated 180 degrees, stand below the band in the west leg with a 39.36 um channel between them and a 36 um strip between them and the notch.
 The pin corner of ``u_plane2`` opens onto the band, and that of ``u_plane3`` onto the strip, which carries its nets north to the band with repeaters only.
 All four pin groups meet near the notch's north-west corner, where the arbiter, interpolator, tracker and history memories sit.
 The AXI slave, TAP and reset logic sit at the band's west end beside their pins, and the result FIFO drives results and flags up the channel between ``u_plane1`` and ``u_plane0`` to pins on the north edge.
-Sample pins for planes 0 and 1 lie on the notch's north edge near its corner, and those for planes 2 and 3 on its west edge beside their partitions' pin corners.
+Sample pins for planes 0 and 1 lie on the notch's north edge near its corner, and those for planes 2 and 3 on its west edge beside their partitions' pin corners, each touching the notch.
 
 The widths add up as follows: a 36 um supply ring strip on the west edge, two partitions and a channel above the band take 36 + 1,813.4 + 36 + 1,813.4 = 3,698.9 um of the 3,705.1 um width, and one partition and the strip take 1,849.4 um of the west leg.
-The west leg holds two partitions and their channel in 1,865.5 um of the notch's 1,871.5 um height.
+The west leg holds two partitions and their channel in 1,868.9 um of the notch's 1,874.9 um height.
 
 Power grid and drop
 -------------------
