@@ -11,3 +11,13 @@ btt_top_first_signoff,btt_top,whole sign-off (drop 6.0%; 16 DRC markers),1.194,0
 btt_top_straps,btt_top,whole sign-off,0.945,0,0.049,sign-off,0,0,541188,Top static drop
 make_signoff_clean,btt_plane,whole sign-off (SIGNOFF PASS),0.792,0,0.064,sign-off,0,0,974151,make signoff from an empty build folder
 make_signoff_clean,btt_top,whole sign-off (SIGNOFF PASS),0.945,0,0.049,sign-off,0,0,541190,make signoff from an empty build folder
+release_1_0_first,btt_plane,release-bar sign-off (SIGNOFF PASS),0.750,0,0.047,sign-off,0,0,974777,Release 1.0
+release_1_0_first,btt_top,release-bar sign-off (SIGNOFF PASS); flat hold missed in make signoff,0.674,0,0.055,sign-off,0,0,543774,Release 1.0
+release_1_0_first_flat,btt_top,flat timing (FAIL: hold -0.031 ns func fast),0.651,0,-0.031,flat timing,0,not run,not recorded,"Top, hold from scan_en in flat timing"
+top_scan_en_hold,btt_top,whole sign-off (SIGNOFF PASS) and flat timing (PASS),0.877,0,0.053,sign-off,0,0,544396,Release 1.0
+btt_plane_flat_gap,btt_plane,sign-off slack and corners with the kit's cell Liberty,0.730,0,0.051,sign-off,0,not run,not recorded,"Plane partition, flat setup slack against sign-off"
+btt_top_hold_paths,btt_top,hold path list of top and flat (PASS),not run,not run,0.049,flat timing,0,not run,not recorded,"Top and flat design, worst hold paths at the fast corner"
+activity_simulator,btt_top,power ratios with activity from the simulator (PASS),not run,not run,not run,not run,0,not run,not recorded,Activity runs in the simulator
+unit_sizes,btt_top,synthesis with every module kept,not run,not run,not run,not run,not run,not run,not recorded,Cells of each unit at both levels
+top_scan_en_hold_release,btt_top,release-bar sign-off (SIGNOFF PASS),0.877,0,0.053,sign-off,0,0,544396,Release 1.0
+btt_top_drc_extra,btt_top,DRC with the extra rules (PASS),not run,not run,not run,not run,0,0,544396,"Top, DRC with the deck's extra rules"
