@@ -9,7 +9,7 @@ First run, commit f99b1ac
 -------------------------
 
 The run used a fresh clone in a build folder that started empty, with 8 threads.
-A start on commit 302aa83 stopped at once, because the sign-off command refuses ``--record`` together with ``--release`` (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``); commit f99b1ac split ``make release`` into the three steps above, and the run began again from an empty folder.
+A start on commit 302aa83 stopped at its first sign-off run, after the partition's layout, because the sign-off command refuses ``--record`` together with ``--release`` (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``); commit f99b1ac split ``make release`` into the three steps above, and the run began again from an empty folder.
 ``make signoff`` took 7,520 s and ended with exit 2:
 
 .. list-table::
