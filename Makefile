@@ -758,6 +758,29 @@ check-notch-bad: gds-top views-top
 	  && { cat $(NOTCH_BAD)/check.log; echo "the check passed shapes in the notch"; exit 1; } || true
 	diff <(grep '^FAIL' $(NOTCH_BAD)/check.log) tests/cases/notch_bad.expected
 
+# antennas of the merged top, a diffusion protecting only from the metal that joins it
+ANTENNA := $(BUILD)/antenna
+ANTENNA_THREADS ?= 2
+
+.PHONY: check-antenna check-antenna-bad
+
+check-antenna: gds-top
+	python3 scripts/antenna_strict.py $(TOP)/6_final.gds btt_top $(ANTENNA)/btt_top $(ANTENNA_THREADS)
+
+# A Metal1 plate of 385 times its gate's area must fail when its diffusion joins through
+# Metal2, and pass when the diffusion joins on Metal1.
+check-antenna-bad:
+	mkdir -p $(ANTENNA)/bad
+	for metal in 1 2; do \
+	  klayout -b -r tests/cases/antenna_upper_diode.py -rd gds_out=$(ANTENNA)/bad/diode_metal$$metal.gds \
+	    -rd diode_metal=$$metal || exit 1; \
+	done
+	python3 scripts/antenna_strict.py $(ANTENNA)/bad/diode_metal1.gds antenna_case $(ANTENNA)/bad/metal1
+	python3 scripts/antenna_strict.py $(ANTENNA)/bad/diode_metal2.gds antenna_case $(ANTENNA)/bad/metal2 \
+	  > $(ANTENNA)/bad/metal2.log 2>&1 \
+	  && { cat $(ANTENNA)/bad/metal2.log; echo "the check passed a gate protected only from Metal2"; exit 1; } || true
+	diff <(grep -E '^(  Ant|FAIL)' $(ANTENNA)/bad/metal2.log) tests/cases/antenna_upper_diode.expected
+
 .PHONY: pin-table pin-table-bad tap-table tap-table-bad
 
 # the top's pins and supply taps for the integration notes
