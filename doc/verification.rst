@@ -187,8 +187,10 @@ Hold inside the partition is +0.051 ns flat against +0.047 ns at its sign-off.
 ``make check-flat-timing-bad`` times the functional mode with a 7.0 ns core clock and must fail.
 
 The same target measures the clock trees of the top (on the partition's timing views) and flat: insertion delay and skew per group of sinks, and the slew at every pin of each tree, per mode and corner.
-On the layouts of commit 296405d the 22,042 sinks of ``clk`` are reached flat between 2.35 and 3.04 ns at the slow corner (0.69 ns apart, top and partition registers together) and between 1.03 and 1.35 ns at the fast corner, and the worst slew on the tree is 0.337 ns at the slow corner, on a gated branch inside the partition.
-On the layouts of commit 3c9c37d the spread had been 0.46 ns and the worst slew 0.245 ns; the rebuild with the kit's via resistance widened both, and timing still closes at both levels and flat, but the cause was not traced.
+On the layouts of commit 296405d the 22,042 sinks of ``clk`` are reached flat between 2.35 and 3.04 ns at the slow corner (0.69 ns apart, top and partition registers together) and between 1.03 and 1.35 ns at the fast corner, and the worst slew on the tree is 0.337 ns at the slow corner, on the top's gated branch of the interpolator.
+On the layouts of commit 3c9c37d the spread had been 0.46 ns and the worst slew 0.245 ns.
+The kit's via resistance accounts for about 0.04 ns of each.
+The rest comes from the top's tree, which now reaches the partitions' clock pins through three buffers instead of four, so that their registers lie 0.43 ns ahead of the top's instead of 0.26 ns (run record Top and flat design, spread of the clk tree).
 No constraint of either level limits the slew on clock paths, so the slew check can only fail on a limit given to it, which ``make check-clock-tree-bad`` and ``check-clock-tree-bad-top`` do with 20 ps.
 
 Surviving mutants
@@ -235,7 +237,7 @@ Known weaknesses
 - The netlist simulations (scan shift, reset check, BIST, activity) run without delays, so they cover connection and order, not timing.
 - The scan chains are checked by shifting only; no test patterns are generated and no fault coverage is measured.
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
-- The flat clock tree's spread grew from 0.46 to 0.69 ns, and its worst slew from 0.245 to 0.337 ns at the slow corner, when both levels were rebuilt with the kit's via resistance; the cause was not traced.
+- The top's tree balances its registers against the partitions' insertion delay only as closely as the tree builder settles, which on the same design varied over 0.22 ns at its own stage. On the layouts of commit 296405d the partitions' registers are reached 0.43 ns ahead of the top's at the slow corner, which sets most of the flat spread of 0.69 ns and moves the flat mean clock arrival ahead of the top's own. A step after the tree that delays the partitions' clock pins to a fixed offset was not tried (run record Top and flat design, spread of the clk tree).
 - Flat timing reads the partition's worst setup about 0.08 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules. Which of the two is nearer silicon was not checked (run record Plane partition, flat setup slack against sign-off).
 - Port budgets count from the register at the mean clock arrival of the level's registers, which flat timing takes 0.17 ns earlier at the fast corner than the top alone does. The top covers it for ``scan_en`` with an earlier minimum arrival (run record Top, hold from scan_en in flat timing); the other ports pass flat and were not analysed beyond that.
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
