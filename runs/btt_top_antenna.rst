@@ -6,7 +6,7 @@ The flow writes the gate and diffusion areas of each partition pin's cells into 
 
 The sign-off's antenna check reads the database, and the kit's antenna deck counts a gate as protected when a diode joins its net on any metal.
 To look for faults that neither sees, the merged GDS of the top (layout of commit 2b19902, partitions included) was run once through a run-time copy of the kit's antenna deck in which a diode protects a gate only where it joins below the metal being judged.
-The copy was made by command under ``/tmp`` and is not part of the project.
+That copy was made by command under ``/tmp``; ``make check-antenna`` (``scripts/antenna_strict.py``) now writes and runs the same kind of copy.
 
 .. code-block:: text
 
@@ -14,4 +14,23 @@ The copy was made by command under ``/tmp`` and is not part of the project.
    Executing rule Ant.i
 
 The run took 33 minutes on one core and reported no marker in any of its 31 rules.
-The copy was not run on a layout known to break it, so its clean result is weaker evidence than the sign-off's checks, and the run is not repeated by ``make signoff``.
+That copy was not run on a layout known to break it.
+
+Check on the layout of commit 296405d
+-------------------------------------
+
+``make check-antenna`` writes a run-time copy of the kit's antenna deck in which each metal's area is charged to a gate until a diffusion joins its net on that metal or below, and every net is then judged against the limit without a diode (200).
+Its failing case, ``make check-antenna-bad``, draws one gate of 0.065 um2 under a Metal1 plate of 25 um2.
+With the diffusion joined through Metal2 the check fails on Ant.b at Metal1 and every metal above, and with the diffusion on Metal1 it passes.
+The kit's own deck, run once by hand on both drawings, passed both.
+
+On the merged GDS of the top (layout of commit 296405d with the partition of f99b1ac, 70,891,132 polygons) the check passed:
+
+.. code-block:: text
+
+   Executing rule Ant.i
+   rules 31, markers 0
+   PASS antenna_strict btt_top
+
+It took 34 minutes on two threads and 3.0 GB.
+The check is not part of ``make signoff``, since the sign-off command checks antennas on the database; it runs on its own after ``make gds-top``.

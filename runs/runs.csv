@@ -22,3 +22,4 @@ unit_sizes,btt_top,synthesis with every module kept,not run,not run,not run,not 
 top_scan_en_hold_release,btt_top,release-bar sign-off (SIGNOFF PASS),0.877,0,0.053,sign-off,0,0,544396,Release 1.0
 btt_top_drc_extra,btt_top,DRC with the extra rules (PASS),not run,not run,not run,not run,0,0,544396,"Top, DRC with the deck's extra rules"
 btt_top_clock_spread,btt_top,flat clock tree traced on two layouts and eight repeated tree stages,not run,not run,not run,not run,not run,not run,not recorded,"Top and flat design, spread of the clk tree"
+btt_top_antenna_strict,btt_top,antenna check with diffusions joined per metal (PASS),not run,not run,not run,not run,not run,0,544396,Top antennas across the partitions' edges

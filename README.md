@@ -121,6 +121,8 @@ The top's DRC with the deck's extra rules, which a release run leaves out above 
 
     signoff run signoff/btt_top_drc_extra.toml --only drc -j 4 --out build/signoff/btt_top_drc_extra
 
+`make check-antenna` runs, for about 35 minutes, a stricter copy of the kit's antenna deck on the merged GDS of the top, in which a diffusion protects a gate only from the metal that joins it (`runs/btt_top_antenna.rst`); `check-antenna-bad` is its failing case.
+
 Every result is rebuilt from the committed files under `build/`, which is not committed.
 A stage is redone when the content of its inputs changes.
 Each stage's stamp is renewed whenever make reads the Makefile, even with `-n`, so after an edit of a stage's inputs any make call marks that stage stale in the build folder that it names.
@@ -132,5 +134,5 @@ The test command is
 
     bash .ci/run
 
-which runs the testbench, coverage and mutants at both levels (`signoff run ... --only lock,design,bench,mutants,coverage`), the partition's flow through global placement with its constraint gate, the equivalence of the placed partition with its RTL, the early sign-off run of both levels, the floorplan check with its failing case, and the failing cases of the pin table and the hand-off manifest.
+which runs the testbench, coverage and mutants at both levels (`signoff run ... --only lock,design,bench,mutants,coverage`), the partition's flow through global placement with its constraint gate, the equivalence of the placed partition with its RTL, the early sign-off run of both levels, the floorplan check with its failing case, and the failing cases of the pin table, the hand-off manifest and the antenna check.
 It ends with a line `N passed, N failed`.
