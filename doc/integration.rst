@@ -240,7 +240,7 @@ A shift runs under these conditions, which are those of the shift constraints:
 
 A load therefore takes 2761 shift cycles, 110.4 us at 25 MHz.
 The constraints hold no mode for a capture cycle with ``test_mode`` high and ``scan_en`` low, so capture is timed only as far as the functional mode covers it.
-``make check-scan`` traces every chain on the final netlists and shifts a random stream through all of them in the simulator, with 0 mismatches on the layouts of commit 296405d (``runs/release_1_0.rst``), as :doc:`verification` (Scan shift) describes.
+``make check-scan`` traces every chain on the final netlists and shifts a random stream through all of them in the simulator, with 0 mismatches in the run of release 1.0 (``runs/release_1_0.rst``), as :doc:`verification` (Scan shift) describes.
 Shift timing is part of flat timing (``make check-flat``), which on those layouts gave +3.916 ns of setup slack at the slow corner and +0.051 ns of hold slack at the fast corner in the shift mode.
 
 Memory BIST over JTAG
@@ -347,6 +347,7 @@ Delivered views
 ``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), and the drop maps per rail with their worst figures.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
 ``make release`` runs ``make signoff``, then both levels' sign-off at the release bars, then the hand-off of what the release runs passed.
+Release 1.0 is the hand-off of commit d7f9f1c, built by one such run from an empty build folder (``runs/release_1_0.rst``).
 The partition's views are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.

@@ -2,8 +2,81 @@ Release 1.0
 ===========
 
 A release is one run of ``make release`` from an empty build folder on the release commit: ``make signoff`` (both levels to GDS, both sign-off runs with the record renewed, and the project's own checks), then both levels' sign-off at the release bars, which compare their figures with that record, then ``make handoff``.
-Release 1.0 is not made yet.
-The first run, on commit f99b1ac, passed every sign-off run but failed one of the project's own checks, so it released nothing.
+Release 1.0 is commit d7f9f1c.
+Its run passed both sign-off runs, every one of the project's own checks, both levels' sign-off at the release bars and the hand-off.
+An earlier run, on commit f99b1ac, passed every sign-off run but failed one of the project's own checks, so it released nothing; the sections after the release run record it and the fix.
+
+Release run, commit d7f9f1c
+---------------------------
+
+The run used a fresh clone of commit d7f9f1c with a build folder that started empty, and the lock of the limits beside it, with ``make release THREADS=8``.
+It took 8,373 s: ``make signoff`` 6,368 s, the release-bar runs about 900 s for the partition and 1,081 s for the top, one after the other, and the hand-off 24 s.
+``make signoff`` ended with exit 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Figures
+   * - ``signoff-plane``
+     - PASS
+     - ``SIGNOFF PASS btt_plane: 29 passed``, record renewed; setup +0.750 ns, hold +0.047 ns, 27.8 mW, drop 0.11%
+   * - ``signoff-top``
+     - PASS
+     - ``SIGNOFF PASS btt_top: 30 passed``, record renewed; setup +0.877 ns, hold +0.053 ns, 146.2 mW, drop 0.81%
+   * - ``check-floorplan``
+     - PASS
+     - every floorplan and scan target of both levels
+   * - ``check-clock-tree-plane``
+     - PASS
+     - all three modes
+   * - ``check-flat``
+     - PASS
+     - setup +0.668 ns (func, slow), hold +0.044 ns (func, fast), every mode and corner; clock trees of the top and flat in every mode
+   * - ``hold-paths``
+     - PASS
+     - ten worst hold paths per mode, top and flat, fast corner
+   * - ``check-scan``
+     - PASS
+     - 4 chains of 1051 in the partition and 8 of 2760 or 2761 at the top, 0 mismatches
+   * - ``netlist-sim``
+     - PASS
+     - BIST 18 of 18 memories; reset check with 8 control outputs known, RTL and netlist, resets together and alone
+   * - ``power-ratio``
+     - PASS
+     - idle 10.2% and partial load 21.4% of full load (119.37 mW of standard cells), no memory selected in idle
+   * - ``ir-maps``
+     - PASS
+     - 1.131% (VDD) and 1.242% (VSS) at 1.25 times full load, both levels summed
+   * - ``check-notch``
+     - PASS
+     - no shape of the block in the notch, abstract, DEF and GDS agree
+
+The summary and the figures of the own checks are in ``runs/make_signoff.txt``.
+The release-bar runs followed:
+
+.. code-block:: text
+
+   signoff run signoff/btt_plane.toml --out build/signoff/release/btt_plane -j 8 --release
+   SIGNOFF PASS btt_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   signoff run signoff/btt_top.toml --out build/signoff/release/btt_top -j 8 --release
+   SIGNOFF PASS btt_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both compared the lock, met the outline goals (die areas 1,658,862 and 11,473,497 um2) and matched the record of the run before them (``runs/signoff_btt_plane.txt``, ``runs/signoff_btt_top.txt``).
+``make handoff`` then wrote ``build/handoff/btt_plane`` with 27 files and ``build/handoff/btt_top`` with 20, each manifest ``signed off`` against its release run with 0 inputs changed since it.
+
+The layouts are those of the build checked step by step below: the final DEF and GDS of both levels have the same SHA-256 (top GDS ``c0e21d98103e``, top DEF ``9b1b8e2c306d``, partition GDS ``0cb33608ca37``), since the flow ran on the same inputs at the same thread count.
+The results on that build therefore hold for the released GDS: the top's DRC with the deck's extra rules (PASS, ``runs/btt_top_drc_extra.rst``) and the stricter antenna check (PASS, ``runs/btt_top_antenna.rst``).
+
+What the release run did not check, as its reports say:
+
+- The top's DRC in the release run used the deck's main rules; the extra rules ran on their own, on the same GDS.
+- Density was not checked at either level. The block carries no metal or active fill, which the chip's fill provides.
+- Inside each level, the kit's SRAMs are black boxes to DRC and LVS, and at the top the partition is a black box checked by its own run.
+- The partition's RTL check rests 353 of its 13,851 compare points on 20,000 random cycles rather than a proof. Equivalence and the RTL check compare with ``scan_en`` at 0 and leave the scan outputs out.
+- Four mutants of the partition and three of the top survive, within the specification's counts (doc/verification.rst, Surviving mutants).
+- Power comes from activity without cell delays, so glitch power is left out.
 
 First run, commit f99b1ac
 -------------------------
@@ -108,4 +181,4 @@ Each step was run by its own target or command, not by one ``make signoff``:
      - PASS
      - ``make handoff`` with ``PLANE_SIGNOFF`` and ``TOP_SIGNOFF`` set to the release runs, as ``make release`` does, on commit 5d35402: 27 files for the partition and 20 for the top, each manifest ``signed off`` with 0 inputs changed since its release run
 
-Still to do for release 1.0: ``make release`` from an empty build folder on the release commit, and this record's row for it.
+The release run above repeated all of this from an empty build folder on commit d7f9f1c.

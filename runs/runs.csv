@@ -23,3 +23,6 @@ top_scan_en_hold_release,btt_top,release-bar sign-off (SIGNOFF PASS),0.877,0,0.0
 btt_top_drc_extra,btt_top,DRC with the extra rules (PASS),not run,not run,not run,not run,0,0,544396,"Top, DRC with the deck's extra rules"
 btt_top_clock_spread,btt_top,flat clock tree traced on two layouts and eight repeated tree stages,not run,not run,not run,not run,not run,not run,not recorded,"Top and flat design, spread of the clk tree"
 btt_top_antenna_strict,btt_top,antenna check with diffusions joined per metal (PASS),not run,not run,not run,not run,not run,0,544396,Top antennas across the partitions' edges
+release_1_0,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build,0.750,0,0.047,sign-off,0,0,974777,Release 1.0
+release_1_0,btt_top,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; every own check passed,0.877,0,0.053,sign-off,0,0,544396,Release 1.0
+release_1_0_flat,btt_top,flat timing (PASS),0.668,0,0.044,flat timing,0,not run,not recorded,Release 1.0

@@ -5,43 +5,52 @@ Waterton-BTT is a four-plane bunch-by-bunch tune and instability tracker for a c
 Each plane keeps a 32-turn sliding DFT of eight bins for every filled bunch, finds the peak bin and sends it to the top, which interpolates the tune, tracks the peak's growth from turn to turn and flags unstable bunches.
 It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: the plane partition `btt_plane`, placed four times, and the top `btt_top`, with 18 SRAM macros in all.
 
-![The routed top level of commit 296405d, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
+![The routed top level of commit 296405d, the same layout as release 1.0, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
 
 Status
 ------
 
-Both levels pass sign-off at the release bars on their present layouts (commit 296405d for the top, whose partition is that of commit f99b1ac unchanged), with nothing pending and the outline goals met, the top's DRC with the deck's extra rules passes in a run of its own, and every one of the project's own checks passes on the same layouts.
-Release 1.0 is not made yet.
-Its run from an empty build folder on commit f99b1ac gave SIGNOFF PASS at both levels, at the release bars too, but flat timing failed on hold (-0.031 ns from `scan_en` into four aclk registers), so that run signed nothing off.
-Commit 296405d fixed the cause in the top's constraints, and the top was rebuilt and checked again in a second build folder, step by step rather than by one `make signoff`.
-The design is therefore not yet signed off in the sense of one `make signoff` run that passes everything, and the release run has to be repeated from an empty build folder on the release commit (`runs/release_1_0.rst`).
+Release 1.0 is commit d7f9f1c.
+One run of `make release` from an empty build folder on that commit gave SIGNOFF PASS at both levels, in `make signoff` and at the release bars, with every one of the project's own checks passing, and built the hand-off (`runs/release_1_0.rst`).
+The design is signed off.
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Sign-off of both levels, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` |
+| Sign-off of both levels, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` in the release run |
+| The project's own checks | closed: all nine of them in `make signoff` pass in the release run |
 | Outline goals, die area | closed: 1,658,862 um2 (at most 1,690,000) and 11,473,497 um2 (at most 11,700,000) |
 | Pending list | closed: `signoff/pending` is empty |
 | Planned size | closed: corrected unit by unit in `doc/plan.rst` (Sizing parameter) |
-| The top's DRC with the deck's extra rules | closed: PASS on the present layout, 862 rules in 3,661 s, and on that of commit 3c9c37d (`runs/btt_top_drc_extra.rst`) |
-| Questions of the last review (flat setup gap, typical extraction, activity simulator, hold paths) | closed: `runs/btt_plane_flat_gap.rst`, `runs/power.rst`, `runs/activity_simulator.rst`, `runs/btt_top_hold_paths.rst` |
+| The top's DRC with the deck's extra rules | closed: PASS on the released GDS, 862 rules in 3,661 s, in a run of its own (`runs/btt_top_drc_extra.rst`) |
+| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the released GDS (`runs/btt_top_antenna.rst`) |
 | Hand-off views and the L outline of the abstract | closed: `make handoff`, `make check-notch`, `doc/integration.rst` |
-| Release 1.0: one clean run of `make release` on the release commit | open |
+| Release 1.0 | closed: commit d7f9f1c, `runs/release_1_0.rst` |
+| Density and fill | open: not checked by the sign-off runs; the block carries no metal or active fill, which the chip provides |
+| Known weaknesses | open: listed in `doc/verification.rst` (Known weaknesses), among them the balance of the top's clock tree against the partitions, scan checked by shifting only, and netlist simulations without delays |
+
+Release 1.0
+-----------
+
+The release commit is d7f9f1c.
+`make release THREADS=8` ran on a fresh clone of it with an empty build folder in 8,373 s: `make signoff` (6,368 s), then the sign-off of both levels at the release bars, then the hand-off of 27 files for the partition and 20 for the top.
+The released layouts have the same checksums as those checked step by step on commit 296405d, so the extra-rule DRC and the stricter antenna check of that build hold for the released GDS.
+Commits after d7f9f1c change records, documents and checks that run on their own, not the design, its constraints or its flow.
 
 Targets and results
 -------------------
 
-Figures come from the runs named in each row, on the layouts that pass today: the partition of commit f99b1ac and the top of commit 296405d (`runs/release_1_0.rst`).
+Figures come from the release run on commit d7f9f1c (`runs/release_1_0.rst`), from the runs named in each row.
 The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.750 ns | release-bar sign-off, `runs/signoff_btt_plane.txt` |
 | Partition hold, every corner | at least 0 | +0.047 ns | same |
-| Top setup, timed with the partition's views | at least 0 | +0.877 ns | sign-off of the top, `runs/signoff_btt_top.txt` |
+| Top setup, timed with the partition's views | at least 0 | +0.877 ns | release-bar sign-off, `runs/signoff_btt_top.txt` |
 | Top hold | at least 0 | +0.053 ns | same |
-| Flat setup and hold, every mode, slow and fast | at least 0 | +0.668 ns and +0.044 ns | `make check-flat-timing`, doc/verification.rst (Flat timing and clock trees) |
+| Flat setup and hold, every mode, slow and fast | at least 0 | +0.668 ns and +0.044 ns | `make check-flat-timing`, `runs/make_signoff.txt` |
 | Results per turn | at least 256 | 256 | bench `workload` |
 | Flag latency, uncontended | at most 40 cycles | 33 cycles | bench `latency` |
 | Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.2%, no SRAM selected | `make power-ratio`, `runs/power.rst` |
@@ -65,7 +74,6 @@ The run records are in `runs/`.
 
 The specification's cell counts were estimates made before the RTL, and the plan now derives each level's planned size unit by unit from the frozen RTL.
 The sign-off size check applies 1.5 times the locked figures of 34,000 and 26,000 cells.
-The top's sign-off and release runs of commit 296405d were made in a build folder that was not empty (`runs/release_1_0.rst`), so these figures do not yet stand for one clean run.
 
 RTL freeze
 ----------
