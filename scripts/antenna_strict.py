@@ -16,7 +16,10 @@ import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
 
+# klayout takes a relative report path from the layout's folder
 gds, topcell, out_dir = sys.argv[1:4]
+gds = os.path.abspath(gds)
+out_dir = os.path.abspath(out_dir)
 threads = sys.argv[4] if len(sys.argv) > 4 else "1"
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout")
 decks = os.path.join(kit, "tech", "drc", "rule_decks")
