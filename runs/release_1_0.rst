@@ -71,7 +71,7 @@ The results on that build therefore hold for the released GDS: the top's DRC wit
 
 What the release run did not check, as its reports say:
 
-- The top's DRC in the release run used the deck's main rules; the extra rules ran on their own, on the same GDS.
+- The DRC of both release-bar runs used the deck's main rules. The partition's extra rules passed in the sign-off run of ``make signoff`` (its DRC took 2,246 s), and the top's, which its configuration leaves out, passed in a run of their own on the same GDS.
 - Density was not checked at either level. The block carries no metal or active fill, which the chip's fill provides.
 - Inside each level, the kit's SRAMs are black boxes to DRC and LVS, and at the top the partition is a black box checked by its own run.
 - The partition's RTL check rests 353 of its 13,851 compare points on 20,000 random cycles rather than a proof. Equivalence and the RTL check compare with ``scan_en`` at 0 and leave the scan outputs out.
