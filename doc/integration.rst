@@ -240,7 +240,7 @@ A shift runs under these conditions, which are those of the shift constraints:
 
 A load therefore takes 2761 shift cycles, 110.4 us at 25 MHz.
 The constraints hold no mode for a capture cycle with ``test_mode`` high and ``scan_en`` low, so capture is timed only as far as the functional mode covers it.
-``make check-scan`` traces every chain on the final netlists and shifts a random stream through all of them in the simulator, with 0 mismatches in the run of release 1.0 (``runs/release_1_0.rst``), as :doc:`verification` (Scan shift) describes.
+``make check-scan`` traces every chain on the final netlists and shifts a random stream through all of them in the simulator, with 0 mismatches in the run of release 1.0 (run record Release 1.0), as :doc:`verification` (Scan shift) describes.
 Shift timing is part of flat timing (``make check-flat``), which on those layouts gave +3.916 ns of setup slack at the slow corner and +0.051 ns of hold slack at the fast corner in the shift mode.
 
 Memory BIST over JTAG
@@ -341,13 +341,47 @@ Its records are settled 33 turns after the first turn with beam, and the flags a
 The mask and first bin can only be changed with the plane disabled.
 The memory test, if it is run, comes before the planes are enabled.
 
+Fill and density
+----------------
+
+The block is delivered without metal or active fill, and its sign-off runs do not check density.
+The kit's density deck on the merged GDS of release 1.0 gives these global densities, and every rule that it breaks is a minimum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Density in the block
+     - Kit's global range
+   * - Activ
+     - 23.07%
+     - 35% to 55%
+   * - GatPoly
+     - 15.23%
+     - at least 15%
+   * - Metal1
+     - 19.24%
+     - 35% to 60%
+   * - Metal2, Metal3, Metal4
+     - 10.93%, 13.77%, 10.92%
+     - 35% to 60%
+   * - Metal5
+     - 8.41%
+     - 35% to 60%
+   * - TopMetal1, TopMetal2
+     - 7.54%, 9.96%
+     - 25% to 70%
+
+The chip's fill must therefore reach into the block's outline on Activ and on every metal from Metal1 to TopMetal2, to the kit's window minimum of 25% in any 800 um square as well as to the global figures.
+No window of the block exceeds a maximum (run record Top, density without fill).
+
 Delivered views
 ---------------
 
 ``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), and the drop maps per rail with their worst figures.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
 ``make release`` runs ``make signoff``, then both levels' sign-off at the release bars, then the hand-off of what the release runs passed.
-Release 1.0 is the hand-off of commit d7f9f1c, built by one such run from an empty build folder (``runs/release_1_0.rst``).
+Release 1.0 is the hand-off of commit d7f9f1c, built by one such run from an empty build folder (run record Release 1.0).
 The partition's views are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.

@@ -67,15 +67,15 @@ Both compared the lock, met the outline goals (die areas 1,658,862 and 11,473,49
 ``make handoff`` then wrote ``build/handoff/btt_plane`` with 27 files and ``build/handoff/btt_top`` with 20, each manifest ``signed off`` against its release run with 0 inputs changed since it.
 
 The layouts are those of the build checked step by step below: the final DEF and GDS of both levels have the same SHA-256 (top GDS ``c0e21d98103e``, top DEF ``9b1b8e2c306d``, partition GDS ``0cb33608ca37``), since the flow ran on the same inputs at the same thread count.
-The results on that build therefore hold for the released GDS: the top's DRC with the deck's extra rules (PASS, ``runs/btt_top_drc_extra.rst``) and the stricter antenna check (PASS, ``runs/btt_top_antenna.rst``).
+The results on that build therefore hold for the released GDS: the top's DRC with the deck's extra rules (PASS, run record Top, DRC with the deck's extra rules) and the stricter antenna check (PASS, run record Top antennas across the partitions' edges).
 
 What the release run did not check, as its reports say:
 
 - The DRC of both release-bar runs used the deck's main rules. The partition's extra rules passed in the sign-off run of ``make signoff`` (its DRC took 2,246 s), and the top's, which its configuration leaves out, passed in a run of their own on the same GDS.
-- Density was not checked at either level. The block carries no metal or active fill, which the chip's fill provides.
+- Density was not checked at either level. The block carries no metal or active fill, and a run of the kit's density deck on the same GDS finds it below the minimum on Activ and every metal and above no maximum (run record Top, density without fill), so the chip's fill must cover it.
 - Inside each level, the kit's SRAMs are black boxes to DRC and LVS, and at the top the partition is a black box checked by its own run.
 - The partition's RTL check rests 353 of its 13,851 compare points on 20,000 random cycles rather than a proof. Equivalence and the RTL check compare with ``scan_en`` at 0 and leave the scan outputs out.
-- Four mutants of the partition and three of the top survive, within the specification's counts (doc/verification.rst, Surviving mutants).
+- Four mutants of the partition and three of the top survive, within the specification's counts (Verification, Surviving mutants).
 - Power comes from activity without cell delays, so glitch power is left out.
 
 First run, commit f99b1ac
@@ -138,7 +138,7 @@ While ``make signoff`` ran its own checks, both release runs were started by han
 Both compared the lock, met the outline goals and matched the record; the top's DRC ran the deck's main rules, as a release run does above 10,000 cells.
 ``make handoff`` was not run, because a hand-off comes only from a build whose own checks pass.
 
-The flat hold miss is traced in ``runs/btt_top_scan_en_hold.rst``: the top alone and the flat design take the port budgets from different reference registers, 0.17 ns apart at the fast corner, and ``scan_en`` into aclk registers had no margin for it.
+The flat hold miss is traced in the run record Top, hold from scan_en in flat timing: the top alone and the flat design take the port budgets from different reference registers, 0.17 ns apart at the fast corner, and ``scan_en`` into aclk registers had no margin for it.
 Commit 296405d moved ``scan_en``'s earliest arrival 0.2 ns ahead in the top's constraints.
 
 The top on commit 296405d
@@ -164,7 +164,7 @@ Each step was run by its own target or command, not by one ``make signoff``:
      - the run of the first release above, on the same partition
    * - ``check-floorplan``, ``check-notch``, ``hold-paths``, ``check-scan``, ``netlist-sim``
      - PASS
-     - as in the first run, hold paths in ``runs/btt_top_hold_paths.rst``
+     - as in the first run, hold paths in the run record Top and flat design, worst hold paths at the fast corner
    * - ``check-flat-timing``
      - PASS
      - setup +0.668 ns, hold +0.044 ns (func, fast), every mode and corner
@@ -176,7 +176,7 @@ Each step was run by its own target or command, not by one ``make signoff``:
      - flat, ``clk`` reaches its 22,042 sinks between 2.35 and 3.04 ns at the slow corner
    * - the top's DRC with the deck's extra rules (``signoff/btt_top_drc_extra.toml``, ``--only drc``)
      - PASS
-     - 862 rules in 3,661 s; two raw markers inside the partition, which the command does not count (``runs/btt_top_drc_extra.rst``)
+     - 862 rules in 3,661 s; two raw markers inside the partition, which the command does not count (run record Top, DRC with the deck's extra rules)
    * - ``make handoff`` on the release runs
      - PASS
      - ``make handoff`` with ``PLANE_SIGNOFF`` and ``TOP_SIGNOFF`` set to the release runs, as ``make release`` does, on commit 5d35402: 27 files for the partition and 20 for the top, each manifest ``signed off`` with 0 inputs changed since its release run

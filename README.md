@@ -11,7 +11,7 @@ Status
 ------
 
 Release 1.0 is commit d7f9f1c.
-One run of `make release` from an empty build folder on that commit gave SIGNOFF PASS at both levels, in `make signoff` and at the release bars, with every one of the project's own checks passing, and built the hand-off (`runs/release_1_0.rst`).
+One run of `make release` from an empty build folder on that commit gave SIGNOFF PASS at both levels, in `make signoff` and at the release bars, with every one of the project's own checks passing, and built the hand-off (run record Release 1.0).
 The design is signed off.
 
 What is closed and what is open:
@@ -22,13 +22,13 @@ What is closed and what is open:
 | The project's own checks | closed: all nine of them in `make signoff` pass in the release run |
 | Outline goals, die area | closed: 1,658,862 um2 (at most 1,690,000) and 11,473,497 um2 (at most 11,700,000) |
 | Pending list | closed: `signoff/pending` is empty |
-| Planned size | closed: corrected unit by unit in `doc/plan.rst` (Sizing parameter) |
-| The top's DRC with the deck's extra rules | closed: PASS on the released GDS, 862 rules in 3,661 s, in a run of its own (`runs/btt_top_drc_extra.rst`) |
-| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the released GDS (`runs/btt_top_antenna.rst`) |
-| Hand-off views and the L outline of the abstract | closed: `make handoff`, `make check-notch`, `doc/integration.rst` |
-| Release 1.0 | closed: commit d7f9f1c, `runs/release_1_0.rst` |
-| Density and fill | open: not checked by the sign-off runs; the block carries no metal or active fill, which the chip provides |
-| Known weaknesses | open: listed in `doc/verification.rst` (Known weaknesses), among them the balance of the top's clock tree against the partitions, scan checked by shifting only, and netlist simulations without delays |
+| Planned size | closed: corrected unit by unit in the plan (Sizing parameter) |
+| The top's DRC with the deck's extra rules | closed: PASS on the released GDS, 862 rules in 3,661 s, in a run of its own (run record Top, DRC with the deck's extra rules) |
+| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the released GDS (run record Top antennas across the partitions' edges) |
+| Hand-off views and the L outline of the abstract | closed: `make handoff`, `make check-notch`, Integration notes |
+| Release 1.0 | closed: commit d7f9f1c (run record Release 1.0) |
+| Density and fill | open: the sign-off runs leave density out, and the block carries no fill. The kit's density deck finds it below the minimum on Activ and on every metal, and above no maximum, so the chip's fill must cover its outline (Integration notes, Fill and density) |
+| Known weaknesses | open: listed in Verification (Known weaknesses), among them the balance of the top's clock tree against the partitions, scan checked by shifting only, and netlist simulations without delays |
 
 Release 1.0
 -----------
@@ -41,7 +41,7 @@ Commits after d7f9f1c change records, documents and checks that run on their own
 Targets and results
 -------------------
 
-Figures come from the release run on commit d7f9f1c (`runs/release_1_0.rst`), from the runs named in each row.
+Figures come from the release run on commit d7f9f1c (run record Release 1.0), from the runs named in each row.
 The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
@@ -53,18 +53,18 @@ The run records are in `runs/`.
 | Flat setup and hold, every mode, slow and fast | at least 0 | +0.668 ns and +0.044 ns | `make check-flat-timing`, `runs/make_signoff.txt` |
 | Results per turn | at least 256 | 256 | bench `workload` |
 | Flag latency, uncontended | at most 40 cycles | 33 cycles | bench `latency` |
-| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.2%, no SRAM selected | `make power-ratio`, `runs/power.rst` |
+| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.2%, no SRAM selected | `make power-ratio`, run record Power ratios and drop maps |
 | Partial-load standard-cell power | at most 40% of full load | 21.4% | same |
 | Static drop, partition, full load | at most 0.6% | 0.11% | sign-off of the partition |
 | Static drop, top, full load | at most 1.0% | 0.81% | sign-off of the top |
-| Static drop at 1.25 times full load, both levels | at most 2% | 1.13% (VDD), 1.24% (VSS) | `make ir-maps`, `runs/power.rst` |
+| Static drop at 1.25 times full load, both levels | at most 2% | 1.13% (VDD), 1.24% (VSS) | `make ir-maps`, run record Power ratios and drop maps |
 | Memory BIST of 18 SRAMs on the final netlist | passes | 18 of 18 pass | `make bist-netlist` |
 | Control outputs known after reset, four states | none unknown | none, on RTL and netlist | `make xcheck` |
 | Scan shift through every chain | no mismatch | 0 mismatches, 4 chains of 1051 and 8 of 2760 or 2761 | `make check-scan` |
-| DRC and LVS | no marker | 0 markers, LVS clean at both levels; the top's release run on the deck's main rules, and its extra rules in a run of their own (`runs/btt_top_drc_extra.rst`) | sign-off runs |
+| DRC and LVS | no marker | 0 markers, LVS clean at both levels; the top's release run on the deck's main rules, and its extra rules in a run of their own (run record Top, DRC with the deck's extra rules) | sign-off runs |
 | Die area, partition (outline goal) | at most 1,690,000 um2 | 1,658,862 um2 | sign-off goals |
 | Die area, top (outline goal) | at most 11,700,000 um2 | 11,473,497 um2 | sign-off goals |
-| Cells, partition | 17,000 estimated by the specification; 23,500 planned | 21,826 logic cells | sign-off size check, `doc/plan.rst` (Sizing parameter) |
+| Cells, partition | 17,000 estimated by the specification; 23,500 planned | 21,826 logic cells | sign-off size check, the plan (Sizing parameter) |
 | Cells, top without partitions | 13,000 estimated by the specification; 20,600 planned | 20,281 logic cells | same |
 | Starting utilization, partition | 53% | 53.1% | floorplan check |
 | Channels between partitions | under 40 um | 36 and 39.36 um | floorplan check |
@@ -129,7 +129,7 @@ The top's DRC with the deck's extra rules, which a release run leaves out above 
 
     signoff run signoff/btt_top_drc_extra.toml --only drc -j 4 --out build/signoff/btt_top_drc_extra
 
-`make check-antenna` runs, for about 35 minutes, a stricter copy of the kit's antenna deck on the merged GDS of the top, in which a diffusion protects a gate only from the metal that joins it (`runs/btt_top_antenna.rst`); `check-antenna-bad` is its failing case.
+`make check-antenna` runs, for about 35 minutes, a stricter copy of the kit's antenna deck on the merged GDS of the top, in which a diffusion protects a gate only from the metal that joins it (run record Top antennas across the partitions' edges); `check-antenna-bad` is its failing case.
 
 Every result is rebuilt from the committed files under `build/`, which is not committed.
 A stage is redone when the content of its inputs changes.
