@@ -241,3 +241,4 @@ Known weaknesses
 - Flat timing reads the partition's worst setup about 0.08 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules. Which of the two is nearer silicon was not checked (run record Plane partition, flat setup slack against sign-off).
 - Port budgets count from the register at the mean clock arrival of the level's registers, which flat timing takes 0.17 ns earlier at the fast corner than the top alone does. The top covers it for ``scan_en`` with an earlier minimum arrival (run record Top, hold from scan_en in flat timing); the other ports pass flat and were not analysed beyond that.
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
+- The sign-off runs do not check density, and the block, delivered without fill, lies below the kit's minimum density on Activ and on every metal, though above no maximum (run record Top, density without fill).
