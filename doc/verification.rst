@@ -239,6 +239,6 @@ Known weaknesses
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
 - The top's tree balances its registers against the partitions' insertion delay only as closely as the tree builder settles, which on the same design varied over 0.22 ns at its own stage. On the layouts of commit 296405d the partitions' registers are reached 0.43 ns ahead of the top's at the slow corner, which sets most of the flat spread of 0.69 ns and moves the flat mean clock arrival ahead of the top's own. A step after the tree that delays the partitions' clock pins to a fixed offset was not tried (run record Top and flat design, spread of the clk tree).
 - Flat timing reads the partition's worst setup about 0.08 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules. Which of the two is nearer silicon was not checked (run record Plane partition, flat setup slack against sign-off).
-- Port budgets count from the register at the mean clock arrival of the level's registers, which flat timing takes 0.17 ns earlier at the fast corner than the top alone does. The top covers it for ``scan_en`` with an earlier minimum arrival (run record Top, hold from scan_en in flat timing); the other ports pass flat and were not analysed beyond that.
+- Port budgets count from the register at the mean clock arrival of the level's registers. Flat, the mean of ``clk`` includes the partitions' registers, so on the layouts of commit 296405d the reference of the ``clk`` ports lies 0.105 ns earlier at the fast corner and 0.330 ns earlier at the slow corner than at the top alone, while ``aclk`` and ``tck`` keep the same reference. Each ``clk`` input therefore has 0.105 ns less hold flat and each ``clk`` output 0.330 ns less setup, which the top's repair does not see. ``scan_en``, whose minimum arrival lies 0.2 ns ahead of the reference, keeps the least, +0.044 ns of hold into the scan enables of the growth tracker against +0.150 ns at the top alone, below the top's hold repair margin of 0.05 ns. The next are ``res_ready`` with +0.127 ns of hold and ``res_data`` with +0.971 ns of setup (run record Top, port margins alone and flat).
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
 - The sign-off runs do not check density, and the block, delivered without fill, lies below the kit's minimum density on Activ and on every metal, though above no maximum (run record Top, density without fill).

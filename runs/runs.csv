@@ -27,3 +27,4 @@ release_1_0,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from a
 release_1_0,btt_top,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; every own check passed,0.877,0,0.053,sign-off,0,0,544396,Release 1.0
 release_1_0_flat,btt_top,flat timing (PASS),0.668,0,0.044,flat timing,0,not run,not recorded,Release 1.0
 btt_top_density,btt_top,kit density deck on the merged GDS (FAIL: minimum density on Activ and every metal; no fill),not run,not run,not run,not run,not run,310 density markers,544396,"Top, density without fill"
+btt_top_port_budgets,btt_top,every port timed at the top alone and flat (all pass; scan_en +0.044 ns hold flat),0.668,0,0.044,flat timing,not run,not run,not recorded,"Top, port margins alone and flat"
