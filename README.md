@@ -102,7 +102,7 @@ Layout of the repository
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | one Tcl script per layout stage and level, with its settings |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, clock trees, flat timing, hold paths, scan chains, power ratios and drop maps, the notch) and the generators of the integration tables and the hand-off manifest |
+| `scripts/` | the project's own checks (floorplan and scan targets, clock trees, flat timing, hold paths, scan chains, power ratios and drop maps, the notch, antennas) and the generators of the integration tables and the hand-off manifest |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools, with their versions |
 | `tests/` | test inputs that the project writes (`tests/cases/`) and the model check |
 
@@ -120,7 +120,7 @@ The project also needs the sign-off command `signoff` (1.6d), the IHP SG13G2 kit
     make signoff-top          # the top's whole sign-off, after the partition's
     make signoff              # both levels rebuilt to GDS, both sign-off runs and the project's own checks
     make handoff              # build/handoff/btt_plane and btt_top with a manifest each, after make signoff
-    make release              # make signoff, both sign-off runs at the release bars, then the hand-off
+    make release              # make signoff, both sign-off runs at the release bars, then the hand-off (about 2.3 hours at 8 threads)
 
 The project's own checks also run one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps` and `check-notch`.
 Each has a failing case that must fail: `check-floorplan-bad`, `check-clock-tree-bad`, `check-clock-tree-bad-top`, `check-flat-timing-bad`, `hold-paths-bad`, `check-scan-bad`, `netlist-sim-bad`, `power-ratio-bad`, `ir-maps-bad` and `check-notch-bad`.
