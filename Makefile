@@ -17,6 +17,7 @@ PLANE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/plane/*.s
 TOP_RTL ?= $(PLANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 PLANE_SDC ?= constraints/btt_plane/func.sdc
 TOP_SDC ?= constraints/btt_top/func.sdc
+TOP_SDC_FILES = $(TOP_SDC) constraints/btt_top/common.sdc
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -208,42 +209,48 @@ equivalence-plane: $(PLANE)/5_place.odb
 	$(call equivalence,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE)/5_place.v,$(PLANE_LIBS))
 
 # top
-$(TOP)/1_synth.v: $(call stamp,$(TOP)/stamps/1_synth,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/1_synth.v: $(call stamp,$(TOP)/stamps/1_synth,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call synthesize,btt_top,$(TOP),$(TOP_RTL),$(TOP_SDC),flow/top/settings.tcl,btt_plane)
 
-$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PLANE)/btt_plane.lef $(PLANE)/btt_plane_slow.lib $(call stamp,$(TOP)/stamps/2_floorplan,$(TOP_SDC) flow/top/floorplan.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PLANE)/btt_plane.lef $(PLANE)/btt_plane_slow.lib $(call stamp,$(TOP)/stamps/2_floorplan,$(TOP_SDC_FILES) flow/top/floorplan.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/floorplan.tcl,2_floorplan)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,$(TOP)/stamps/3_pdn,$(TOP_SDC) flow/top/pdn.tcl flow/top/supplies.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,$(TOP)/stamps/3_pdn,$(TOP_SDC_FILES) flow/top/pdn.tcl flow/top/supplies.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/pdn.tcl,3_pdn)
 
-$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(call stamp,$(TOP)/stamps/4_scan,$(TOP_SDC) flow/top/scan.tcl flow/common/scan_swap.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(call stamp,$(TOP)/stamps/4_scan,$(TOP_SDC_FILES) flow/top/scan.tcl flow/common/scan_swap.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/scan.tcl,4_scan)
 
-$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(call stamp,$(TOP)/stamps/5_place,$(TOP_SDC) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/trace.tcl flow/common/gates.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/5_place.odb: $(TOP)/4_scan.odb $(call stamp,$(TOP)/stamps/5_place,$(TOP_SDC_FILES) flow/top/place.tcl flow/common/scan_stitch.tcl flow/common/trace.tcl flow/common/gates.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/place.tcl,5_place)
 	grep -E '^(wns|tns|worst slack|scan chain)' $(TOP)/logs/5_place.log
 
 # top after placement, on the partition's routed views
-TOP_LATE_FLOW := flow/top/settings.tcl flow/top/route_settings.tcl flow/top/corners.tcl flow/top/supplies.tcl $(COMMON_FLOW)
+TOP_LATE_FLOW := flow/top/settings.tcl flow/top/route_settings.tcl flow/top/corners.tcl flow/top/supplies.tcl \
+  flow/top/balance.tcl $(COMMON_FLOW)
 TOP_PARTITION_VIEWS := $(PLANE_VIEWS)/btt_plane.lef $(PLANE_VIEWS)/btt_plane_slow.lib $(PLANE_VIEWS)/btt_plane_fast.lib
 
-$(TOP)/6_1_cts.odb: $(TOP)/5_place.odb $(TOP_PARTITION_VIEWS) $(call stamp,$(TOP)/stamps/6_1_cts,$(TOP_SDC) flow/top/cts.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
-	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/cts.tcl,6_1_cts)
-	grep -E '^(aclk:|tns|worst slack)' $(TOP)/logs/6_1_cts.log
+# the partition's own insertion delay, for the balance of the top's tree
+$(TOP)/partition_insertion.tcl: $(PLANE)/6_final.odb $(PLANE_VIEWS)/btt_plane_slow.lib $(PLANE_VIEWS)/btt_plane_fast.lib \
+  $(call stamp,$(TOP)/stamps/partition_insertion,flow/top/partition_insertion.tcl constraints/btt_plane/func.sdc constraints/btt_plane/common.sdc flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/partition_insertion.tcl,partition_insertion)
 
-$(TOP)/6_2_grt.odb: $(TOP)/6_1_cts.odb $(call stamp,$(TOP)/stamps/6_2_grt,$(TOP_SDC) flow/top/groute.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/6_1_cts.odb: $(TOP)/5_place.odb $(TOP_PARTITION_VIEWS) $(TOP)/partition_insertion.tcl $(call stamp,$(TOP)/stamps/6_1_cts,$(TOP_SDC_FILES) flow/top/cts.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/cts.tcl,6_1_cts)
+	grep -E '^(balance: +mean|aclk:|tns|worst slack)' $(TOP)/logs/6_1_cts.log
+
+$(TOP)/6_2_grt.odb: $(TOP)/6_1_cts.odb $(call stamp,$(TOP)/stamps/6_2_grt,$(TOP_SDC_FILES) flow/top/groute.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/groute.tcl,6_2_grt)
 	grep -E '^(tns|worst slack)|GRT-9010|overflow' $(TOP)/logs/6_2_grt.log
 
-$(TOP)/6_3_route.odb: $(TOP)/6_2_grt.odb $(call stamp,$(TOP)/stamps/6_3_route,$(TOP_SDC) flow/top/route.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/6_3_route.odb: $(TOP)/6_2_grt.odb $(call stamp,$(TOP)/stamps/6_3_route,$(TOP_SDC_FILES) flow/top/route.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/route.tcl,6_3_route)
 
-$(TOP)/6_4_eco.odb: $(TOP)/6_3_route.odb $(call stamp,$(TOP)/stamps/6_4_eco,$(TOP_SDC) flow/top/eco.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/6_4_eco.odb: $(TOP)/6_3_route.odb $(TOP)/partition_insertion.tcl $(call stamp,$(TOP)/stamps/6_4_eco,$(TOP_SDC_FILES) flow/top/eco.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/eco.tcl,6_4_eco)
-	grep -E '^(setup|eco:)' $(TOP)/logs/6_4_eco.log
+	grep -E '^(setup|eco:|balance: +mean|balance: .*(added|within))' $(TOP)/logs/6_4_eco.log
 
-$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(call stamp,$(TOP)/stamps/6_final,$(TOP_SDC) flow/top/finish.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(call stamp,$(TOP)/stamps/6_final,$(TOP_SDC_FILES) flow/top/finish.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/finish.tcl,6_final)
 	grep -E 'Found|violations' $(TOP)/logs/6_final.log
 
@@ -254,19 +261,19 @@ TOP_VIEW_FLOW := flow/top/views.tcl flow/common/abstract.tcl constraints/btt_top
 views-top: $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TOP_VIEWS)/btt_top$(view))
 
 $(TOP_VIEWS)/btt_top.lef: export FLOW_VIEW := layout
-$(TOP_VIEWS)/btt_top.lef: $(TOP)/6_final.odb $(call stamp,$(TOP)/stamps/views_layout,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP_VIEWS)/btt_top.lef: $(TOP)/6_final.odb $(call stamp,$(TOP)/stamps/views_layout,$(TOP_SDC_FILES) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_layout)
 
 $(TOP_VIEWS)/btt_top_slow.lib: export FLOW_VIEW := slow
-$(TOP_VIEWS)/btt_top_slow.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_slow.lib $(call stamp,$(TOP)/stamps/views_slow,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP_VIEWS)/btt_top_slow.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_slow.lib $(call stamp,$(TOP)/stamps/views_slow,$(TOP_SDC_FILES) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_slow)
 
 $(TOP_VIEWS)/btt_top_typ.lib: export FLOW_VIEW := typ
-$(TOP_VIEWS)/btt_top_typ.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_typ.lib $(call stamp,$(TOP)/stamps/views_typ,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP_VIEWS)/btt_top_typ.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_typ.lib $(call stamp,$(TOP)/stamps/views_typ,$(TOP_SDC_FILES) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_typ)
 
 $(TOP_VIEWS)/btt_top_fast.lib: export FLOW_VIEW := fast
-$(TOP_VIEWS)/btt_top_fast.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_fast.lib $(call stamp,$(TOP)/stamps/views_fast,$(TOP_SDC) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP_VIEWS)/btt_top_fast.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_fast.lib $(call stamp,$(TOP)/stamps/views_fast,$(TOP_SDC_FILES) $(TOP_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_fast)
 
 # The partitions come into the top's GDS from their own routed GDS.

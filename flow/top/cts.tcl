@@ -7,8 +7,6 @@ source flow/top/corners.tcl
 set_routing_layers -signal $signal_layer_min-$signal_layer_max
 unset_dont_use $hold_cells
 file mkdir $build/reports
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # port buffers
 buffer_ports -buffer_cell $port_buffer
@@ -16,7 +14,8 @@ detailed_placement
 
 # tree
 # The partitions' models give the insertion delay inside each partition, so the tree
-# reaches their clock pins early by that much and the top's registers late.
+# reaches their clock pins early by that much and the top's registers late. Where it
+# settles is measured and evened out below.
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $clock_cluster_size -max_slew $clock_slew -max_skew $clock_skew \
   -buf_list $clock_buffers -root_buf $clock_root_buffer -no_gate_clones
@@ -27,26 +26,17 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
+# partitions against the top's registers
+source flow/top/balance.tcl
+set balance_added [balance_rounds $balance_allowance $balance_first_delay {estimate_parasitics -placement}]
+puts "balance: $balance_added stages ahead of the partitions' clock pins"
+
 # aclk against clk
-# The chip aligns the two clocks at their pins, but the core tree reaches the top's
-# registers behind the partitions' insertion delay, some 2 ns after its pin, while the
-# small aclk tree takes 0.4 ns. Buffers at the aclk port bring its mean arrival to that of
-# clk at the slow corner, so that the paths between the two need no hold padding.
-set aclk_port [$block findBTerm aclk]
-set aclk_box [$aclk_port getBBox]
-set aclk_location [list [expr {double([$aclk_box xMax]) / $dbu + 10.0}] [expr {double([$aclk_box yMin]) / $dbu}]]
-set aclk_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-set aclk_stages 0
-while {$aclk_gap > $clock_align_step} {
-  insert_buffer -net [[$aclk_port getNet] getName] -buffer_cell $clock_align_buffer -location $aclk_location \
-    -buffer_name aclk_align_$aclk_stages
-  incr aclk_stages
-  detailed_placement
-  estimate_parasitics -placement
-  set aclk_gap [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival aclk slow]}]
-}
-puts [format "aclk: %d buffers, mean arrival %.3f ns against %.3f ns of clk" $aclk_stages \
-  [mean_clock_arrival aclk slow] [mean_clock_arrival clk slow]]
+# The chip aligns the two clocks at their pins, but the core tree reaches the registers
+# some 2.8 ns after its pin, while the small aclk tree takes 0.4 ns. Buffers at the aclk
+# port bring its mean arrival to that of clk's registers, so that the paths between the
+# two need no hold padding.
+balance_aclk $aclk_allowance $aclk_first_delay {estimate_parasitics -placement}
 report_worst_slack -max
 report_worst_slack -min
 

@@ -24,6 +24,7 @@ proc count_misses {} {
 
 # misses on the extracted wires
 read_routed_parasitics $build/6_4_eco_routed
+source flow/top/balance.tcl
 set misses [count_misses]
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/reports/6_4_eco_setup_before.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $build/reports/6_4_eco_hold_before.rpt
@@ -31,14 +32,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/re
 
 # repair round
 # Only new and resized cells may move, and only nets whose pins changed lose their wires,
-# so the rest of the routing stays as it is.
-if {$misses > 0} {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-
-  global_route -start_incremental
+# so the rest of the routing stays as it is. Balance stages that the routed partitions
+# still need come in first, so that hold is repaired behind them.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+set balance_nets {}
+set trimmed [balance_leaves]
+incr trimmed [balance_trim $balance_first_delay]
+incr trimmed [balance_aclk_trim $aclk_first_delay]
+incr trimmed [balance_resize]
+set balance_nets [lsort -unique [lmap net $balance_nets {$net getName}]]
+if {$misses + $trimmed > 0} {
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin
@@ -62,6 +69,12 @@ if {$misses > 0} {
     }
   }
   set nets {}
+  foreach name $balance_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
   foreach inst $changed {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -82,7 +95,10 @@ if {$misses > 0} {
 
   read_routed_parasitics $build/6_4_eco_routed
   count_misses
+  balance_describe "after the repair round" [balance_gaps {slow 0.0 fast 0.0}] [balance_stages]
+  balance_aclk_describe "after the repair round" [balance_aclk_gaps {slow 0.0 fast 0.0}]
 } else {
+  global_route -end_incremental
   puts "eco: nothing to repair"
 }
 

@@ -19,10 +19,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair on the global routes
+# Hold waits for the extracted wires. These estimates put the top's registers about
+# 0.15 ns later at the fast corner than extraction does, which took 1,000 buffers for
+# hold on paths that the extracted layout passes with margin.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

@@ -16,9 +16,28 @@ set clock_skew 0.150
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 
-# aclk alignment, one buffer at a time until the mean arrivals lie within half a stage
+# balance of the partitions' registers against the top's
+# Routing delays the top's registers more than the partitions' clock pins, by 0.114 to
+# 0.188 ns at the slow corner and -0.034 to +0.014 ns at the fast one on five routed
+# layouts, so the tree stage aims that much later at the partitions. The repair round on
+# the routed layout then adds or takes off stages where the balance still misses.
+set balance_buffer sg13g2_buf_2
+set balance_allowance {slow 0.150 fast -0.010}
+set balance_first_delay {slow 0.090 fast 0.040}
+set balance_rounds 4
+set balance_mean_limit 0.050
+set balance_spread_limit 0.300
+set balance_trim_gain 0.05
+set balance_trim_limit 0.025
+set balance_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set balance_leaf_window 0.100
+set balance_leaf_buffer sg13g2_buf_8
+
+# aclk alignment
+# Routing delays clk's registers some 0.1 ns more than aclk's at the slow corner.
 set clock_align_buffer sg13g2_buf_4
-set clock_align_step 0.06
+set aclk_allowance {slow 0.100 fast 0.000}
+set aclk_first_delay {slow 0.060 fast 0.027}
 
 # timing repair
 set setup_margin 0.05
