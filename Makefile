@@ -540,7 +540,7 @@ FLAT_INPUTS = CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_PLANE_NETLIST=$(PLANE)/6_
   CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane
 
 .PHONY: check-flat check-flat-timing check-flat-timing-bad check-clock-tree-top check-clock-tree-flat \
-  check-clock-tree-bad-top
+  check-clock-tree-bad-top check-clock-tree-bad-flat
 
 check-flat: check-flat-timing check-clock-tree-top check-clock-tree-flat
 
@@ -619,18 +619,38 @@ check-clock-tree-top: gds-top views-plane
 	done; exit $$status
 
 # The whole tree down to the partitions' registers, one session for each mode and
-# corner, the three modes of a corner side by side.
+# corner, the three modes of a corner side by side. In func mode the mean arrivals of the
+# partitions' registers and of aclk's must lie within CLOCK_BALANCE_LIMIT of the top's
+# registers and of all clk registers, and the spread of clk at the slow corner within
+# CLOCK_SPREAD_LIMIT.
+CLOCK_BALANCE_LIMIT := 0.05
+CLOCK_SPREAD_LIMIT := 0.30
+
+# arguments: corner, mode
+flat_clock_limits = $(if $(filter func,$(2)),CHECK_BALANCE_LIMIT=$(CLOCK_BALANCE_LIMIT) CHECK_ALIGN_LIMIT=$(CLOCK_BALANCE_LIMIT) \
+  $(if $(filter slow,$(1)),CHECK_SPREAD_LIMIT=$(CLOCK_SPREAD_LIMIT)))
+
 check-clock-tree-flat: gds-top views-plane
 	mkdir -p $(FLAT)
-	status=0; for corner in $(TOP_CORNERS); do \
-	  pids=""; for mode in $(TOP_MODES); do \
-	    CHECK_LEVEL=flat CHECK_MODE=$$mode CHECK_CLOCK="clk aclk tck" CHECK_CORNERS=$$corner \
-	      CHECK_SDC=constraints/btt_top/$$mode.sdc $(FLAT_INPUTS) CHECK_REPORT=$(FLAT)/clock_tree_flat_$${mode}_$$corner.rpt \
-	      $(FLAT_CLOCK_TREE_CHECK) > $(FLAT)/clock_tree_flat_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
-	  done; \
+	status=0; $(foreach corner,$(TOP_CORNERS), \
+	  pids=""; $(foreach mode,$(TOP_MODES), \
+	    CHECK_LEVEL=flat CHECK_MODE=$(mode) CHECK_CLOCK="clk aclk tck" CHECK_CORNERS=$(corner) $(call flat_clock_limits,$(corner),$(mode)) \
+	      CHECK_SDC=constraints/btt_top/$(mode).sdc $(FLAT_INPUTS) CHECK_REPORT=$(FLAT)/clock_tree_flat_$(mode)_$(corner).rpt \
+	      $(FLAT_CLOCK_TREE_CHECK) > $(FLAT)/clock_tree_flat_$(mode)_$(corner).log 2>&1 & pids="$$pids $$!";) \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
-	  for mode in $(TOP_MODES); do echo "$$corner: $$(tail -1 $(FLAT)/clock_tree_flat_$${mode}_$$corner.log)"; done; \
-	done; exit $$status
+	  $(foreach mode,$(TOP_MODES),echo "$(corner): $$(tail -1 $(FLAT)/clock_tree_flat_$(mode)_$(corner).log)";) \
+	  grep -hE '^(FAIL )?(balance|spread|align) ' $(FLAT)/clock_tree_flat_func_$(corner).log || status=1;) \
+	exit $$status
+
+# A partition clocked late or a partition spread wide must fail the flat limits.
+check-clock-tree-bad-flat: gds-top views-plane
+	mkdir -p $(FLAT)
+	$(foreach case,balance spread, \
+	  CHECK_LEVEL=flat CHECK_MODE=func CHECK_CLOCK="clk aclk" CHECK_CORNERS=slow $(call flat_clock_limits,slow,func) \
+	    CHECK_SDC="constraints/btt_top/func.sdc tests/cases/clock_$(case)_bad.sdc" $(FLAT_INPUTS) \
+	    CHECK_REPORT=$(FLAT)/clock_tree_bad_$(case).rpt $(FLAT_CLOCK_TREE_CHECK) > $(FLAT)/clock_tree_bad_$(case).log 2>&1 \
+	    && { tail -5 $(FLAT)/clock_tree_bad_$(case).log; echo "the flat limits passed tests/cases/clock_$(case)_bad.sdc"; exit 1; } || true; \
+	  grep '^FAIL $(case) slow' $(FLAT)/clock_tree_bad_$(case).log;)
 
 # A clock-path limit that no tree meets must fail the check at the top too.
 check-clock-tree-bad-top: gds-top views-plane

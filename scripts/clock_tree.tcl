@@ -199,6 +199,19 @@ if {[llength $clock_path_limits] > 0} {
   set limit_text "clock-path slew limit of the SDC: none set"
 }
 
+# flat limits of clk, func mode
+set balance_limit [expr {[info exists ::env(CHECK_BALANCE_LIMIT)] ? $::env(CHECK_BALANCE_LIMIT) : ""}]
+set spread_limit [expr {[info exists ::env(CHECK_SPREAD_LIMIT)] ? $::env(CHECK_SPREAD_LIMIT) : ""}]
+set align_limit [expr {[info exists ::env(CHECK_ALIGN_LIMIT)] ? $::env(CHECK_ALIGN_LIMIT) : ""}]
+if {($balance_limit ne "" || $spread_limit ne "" || $align_limit ne "") && $level ne "flat"} {
+  error "the balance, spread and alignment limits hold for the flat design only"
+}
+proc mean_of {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set misses 0
+set register_means {}
+
 set over 0
 set first 1
 foreach clock $::env(CHECK_CLOCK) {
@@ -319,12 +332,62 @@ foreach clock $::env(CHECK_CLOCK) {
       }
     }
     say [format "worst slew %.3f ns at %s" $worst_slew $worst_pin]
+
+    # balance, spread and alignment
+    if {$clock eq "clk"} {
+      set own [expr {[dict exists $group_arrivals "registers, $design"] ? [dict get $group_arrivals "registers, $design"] : {}}]
+      set inner {}
+      dict for {group values} $group_arrivals {
+        if {[string match "registers, *" $group] && $group ne "registers, $design"} {
+          lappend inner {*}$values
+        }
+      }
+      dict set register_means $corner [mean_of [concat $own $inner]]
+      if {$balance_limit ne ""} {
+        if {[llength $own] == 0 || [llength $inner] == 0} {
+          error "no registers of the top or of the partitions on clk at corner $corner"
+        }
+        set offset [expr {[mean_of $own] - [mean_of $inner]}]
+        set line [format "balance %s: top registers %.3f ns, partition registers %.3f ns, offset %+.3f ns, limit %.3f ns" \
+          $corner [mean_of $own] [mean_of $inner] $offset $balance_limit]
+        if {abs($offset) > $balance_limit} {
+          say "FAIL $line"
+          incr misses
+        } else {
+          say $line
+        }
+      }
+      if {$spread_limit ne ""} {
+        set sorted [lsort -real $sink_arrivals]
+        set width [expr {[lindex $sorted end] - [lindex $sorted 0]}]
+        set line [format "spread %s: %.3f ns over %d sinks, limit %.3f ns" $corner $width [llength $sorted] $spread_limit]
+        if {$width > $spread_limit} {
+          say "FAIL $line"
+          incr misses
+        } else {
+          say $line
+        }
+      }
+    } elseif {$clock eq "aclk" && $align_limit ne ""} {
+      if {![dict exists $register_means $corner]} {
+        error "clk must come before aclk for the alignment"
+      }
+      set offset [expr {[mean_of $sink_arrivals] - [dict get $register_means $corner]}]
+      set line [format "align %s: aclk registers %.3f ns, clk registers %.3f ns, offset %+.3f ns, limit %.3f ns" \
+        $corner [mean_of $sink_arrivals] [dict get $register_means $corner] $offset $align_limit]
+      if {abs($offset) > $align_limit} {
+        say "FAIL $line"
+        incr misses
+      } else {
+        say $line
+      }
+    }
   }
 }
 
 say ""
-if {$over > 0} {
-  say "FAIL clock_tree $mode: $over pin slews over the SDC's clock-path limit"
+if {$over > 0 || $misses > 0} {
+  say "FAIL clock_tree $mode: $over pin slews over the SDC's clock-path limit, $misses balance, spread or alignment misses"
   close $report
   exit 1
 }
