@@ -49,13 +49,8 @@ set_input_delay {*}$core -min 0.0 [get_ports res_ready]
 # where the partition's own budget keeps 4.0 ns outside its pins. The chip's test
 # controller beside the west edge therefore gets 1.0 ns, and the top the rest.
 set_input_delay {*}$core -max 1.0 [get_ports scan_en]
-# The reference register sits at the mean arrival of the top's own registers, which at the
-# fast corner is 0.17 ns later than the mean over the partitions' registers as well. Flat
-# timing takes the latter, where scan_en's paths to the scan enables of the aclk registers
-# kept too little hold, so its earliest arrival is 0.2 ns ahead of the reference.
-set_input_delay {*}$core -min -0.2 [get_ports scan_en]
 set_input_delay {*}$core -max 4.0 [get_ports {test_mode scan_in*}]
-set_input_delay {*}$core -min 0.0 [get_ports {test_mode scan_in*}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in*}]
 set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
 set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
 
