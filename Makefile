@@ -607,6 +607,22 @@ hold-paths-bad: gds-top views-plane
 	grep '^FAIL hold_paths: top func fast did not pass' $(HOLD)/bad_summary.log
 	grep '^FAIL hold_paths: no report $(HOLD)/bad_missing.rpt' $(HOLD)/bad_summary.log
 
+# hold buffers of the top by the path that each one fixes, the two corners side by side
+HOLD_BUFFERS = openroad -no_splash -no_init -exit scripts/hold_buffers.tcl
+
+.PHONY: hold-buffers
+
+hold-buffers: gds-top views-plane
+	mkdir -p $(HOLD)
+	status=0; pids=""; for corner in $(TOP_CORNERS); do \
+	  CHECK_DEF=$(TOP)/6_final.def CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SPEF=$(TOP)/6_4_eco_routed \
+	    CHECK_SDC=constraints/btt_top/func.sdc CHECK_CORNER=$$corner CHECK_REPORT=$(HOLD)/hold_buffers_$$corner.rpt \
+	    $(HOLD_BUFFERS) > $(HOLD)/hold_buffers_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(TOP_CORNERS); do tail -1 $(HOLD)/hold_buffers_$$corner.log; done; \
+	exit $$status
+
 # the top's tree on the partition's timing views, every clock at both corners
 check-clock-tree-top: gds-top views-plane
 	mkdir -p $(FLAT)
