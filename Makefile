@@ -178,8 +178,8 @@ signoff-top: gds-top views-plane
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each with the
 # record renewed, and the project's own checks. Every step runs even when an earlier one
 # fails, and the summary lists each.
-SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat hold-paths check-scan \
-  netlist-sim power-ratio ir-maps check-notch
+SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
+  check-scan netlist-sim power-ratio ir-maps check-notch
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
 .PHONY: signoff
@@ -607,6 +607,43 @@ hold-paths-bad: gds-top views-plane
 	grep '^FAIL hold_paths: top func fast did not pass' $(HOLD)/bad_summary.log
 	grep '^FAIL hold_paths: no report $(HOLD)/bad_missing.rpt' $(HOLD)/bad_summary.log
 
+# ports of the top alone and flat
+PORTS := $(BUILD)/ports
+PORT_MARGINS = sta -threads 1 -no_splash -no_init -exit scripts/port_margins.tcl
+PORT_HOLD_LIMIT := 0.05
+# The flat sessions start first, since they take four times as long.
+PORT_LEVELS := flat top
+PORT_SESSIONS := $(foreach level,$(PORT_LEVELS),$(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(level)_$(mode)_$(corner))))
+
+.PHONY: port-margins port-margins-bad
+
+# One session for each level, mode and corner, four at a time on one thread each. The
+# summary fails on a session that failed or left no table, on a flat hold under
+# PORT_HOLD_LIMIT and on any negative setup.
+port-margins: gds-top views-plane
+	mkdir -p $(PORTS)
+	rm -f $(PORTS)/ports_*
+	echo $(PORT_SESSIONS) | tr ' _' '\n ' | xargs -P 4 -L 1 sh -c '$(FLAT_INPUTS) CHECK_VIEWS=$(PLANE_VIEWS) \
+	  PORT_LEVEL=$$0 PORT_MODE=$$1 PORT_CORNER=$$2 PORT_OUT=$(PORTS)/ports_$$0_$$1_$$2.txt \
+	  $(PORT_MARGINS) > $(PORTS)/ports_$$0_$$1_$$2.log 2>&1' || true
+	PORT_SUMMARY="$(foreach session,$(PORT_SESSIONS),$(PORTS)/ports_$(session).txt)" PORT_HOLD_LIMIT=$(PORT_HOLD_LIMIT) \
+	  PORT_OUT=$(PORTS)/port_margins.rpt $(PORT_MARGINS)
+
+# A hold uncertainty of 0.3 ns must fail the summary of the func tables, and so must a
+# missing table.
+port-margins-bad: gds-top views-plane
+	mkdir -p $(PORTS)
+	rm -f $(PORTS)/bad_*
+	echo $(foreach level,$(PORT_LEVELS),$(foreach corner,$(TOP_CORNERS),$(level)_$(corner))) | tr ' _' '\n ' \
+	  | xargs -P 4 -L 1 sh -c '$(FLAT_INPUTS) CHECK_VIEWS=$(PLANE_VIEWS) PORT_LEVEL=$$0 PORT_MODE=func PORT_CORNER=$$1 \
+	  CHECK_SDC="constraints/btt_top/func.sdc tests/cases/hold_uncertainty_high.sdc" PORT_OUT=$(PORTS)/bad_$$0_$$1.txt \
+	  $(PORT_MARGINS) > $(PORTS)/bad_$$0_$$1.log 2>&1'
+	PORT_SUMMARY="$(foreach level,$(PORT_LEVELS),$(foreach corner,$(TOP_CORNERS),$(PORTS)/bad_$(level)_$(corner).txt)) \
+	  $(PORTS)/bad_missing.txt" PORT_MODES=func PORT_OUT=$(PORTS)/bad_summary.rpt $(PORT_MARGINS) > $(PORTS)/bad_summary.log 2>&1 \
+	  && { tail -5 $(PORTS)/bad_summary.log; echo "the port margins passed a hold uncertainty of 0.3 ns and a missing table"; exit 1; } || true
+	grep -E '^FAIL port_margins: [a-z0-9_]+ flat hold -' $(PORTS)/bad_summary.log
+	grep '^FAIL port_margins: no table $(PORTS)/bad_missing.txt' $(PORTS)/bad_summary.log
+
 # hold buffers of the top by the path that each one fixes, the two corners side by side
 HOLD_BUFFERS = openroad -no_splash -no_init -exit scripts/hold_buffers.tcl
 
@@ -616,11 +653,11 @@ hold-buffers: gds-top views-plane
 	mkdir -p $(HOLD)
 	status=0; pids=""; for corner in $(TOP_CORNERS); do \
 	  CHECK_DEF=$(TOP)/6_final.def CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SPEF=$(TOP)/6_4_eco_routed \
-	    CHECK_SDC=constraints/btt_top/func.sdc CHECK_CORNER=$$corner CHECK_REPORT=$(HOLD)/hold_buffers_$$corner.rpt \
-	    $(HOLD_BUFFERS) > $(HOLD)/hold_buffers_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    CHECK_SDC=constraints/btt_top/func.sdc CHECK_CORNER=$$corner CHECK_REPORT=$(HOLD)/buffers_$$corner.rpt \
+	    $(HOLD_BUFFERS) > $(HOLD)/buffers_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for corner in $(TOP_CORNERS); do tail -1 $(HOLD)/hold_buffers_$$corner.log; done; \
+	for corner in $(TOP_CORNERS); do tail -1 $(HOLD)/buffers_$$corner.log; done; \
 	exit $$status
 
 # the top's tree on the partition's timing views, every clock at both corners
