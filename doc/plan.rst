@@ -474,6 +474,26 @@ The BIST engine's gate and the memories' clocks open for BIST whatever the plane
 The gate enables come from top registers; they are registered at the partition boundary and again beside each clock gate, so no gate enable crosses the die in one cycle.
 A clean plane that sees no valid samples selects no memory, which is the idle case of the power budget.
 
+Clocking
+--------
+
+``clk`` enters on the west edge and reaches three kinds of sink: the top's 5,172 registers, the four partitions' clock pins, and the six history memory clocks.
+Behind each partition pin the partition's own tree reaches its 4,204 registers, on average 1.62 ns later at the slow corner and 0.73 ns at the fast corner, from the earliest register at 1.51 and 0.67 ns to the latest at 1.69 and 0.76 ns (partition's routed layout, clock pin slew of 0.05 ns).
+The insertion delay to a partition's registers is therefore the arrival at its pin plus that mean, and the top's registers must be reached at the same mean, because both levels' port budgets count from the mean arrival of their own registers.
+An offset between the two groups moves the flat mean, from which the chip sees the port budgets, by three quarters of the offset, since three quarters of the registers sit in the partitions, and every ``clk`` port gains or loses that much hold or setup flat.
+
+The target is the same mean arrival at the partitions' registers and at the top's registers, at the slow and at the fast corner.
+The tolerance is 0.05 ns, the top's hold repair margin, so that the shift of the flat reference stays within the margin that every port path already carries.
+The spread of ``clk`` over all its sinks is held to 0.30 ns at the slow corner, the window that the sign-off's clock check gives the registers on port paths about their mean.
+With the top's registers spread over about 0.2 ns and each partition's over 0.175 ns, this leaves little more than 0.1 ns for the partitions' offsets from one another and from the top.
+``aclk``'s registers are held within the same 0.05 ns of the mean over all ``clk`` registers, so that the paths between the two clocks meet only the 100 ps of alignment that the chip keeps at the pins.
+
+The tree builder does not reach that target by itself: it balances the top's registers against the insertion delay that the partition's timing view gives, and settled 0.26 and 0.43 ns off it on the last two layouts before release 1.1.
+The tree stage therefore measures the tree it has built and puts a chain of buffers ahead of each partition's clock pin and of the ``aclk`` port until the means meet.
+Routing delays the top's registers by 0.11 to 0.19 ns more than the partitions' pins at the slow corner, and by -0.03 to +0.01 ns at the fast corner, so the tree stage aims that much later at the partitions.
+The repair round on the routed layout measures the extracted tree again, adds or takes off chain stages or resizes them, and puts a buffer behind any leaf of the top's tree that routing left more than 0.1 ns early.
+A buffer stage is about 2.35 times slower at the slow corner than at the fast corner, while the offsets that it corrects differ between the corners by other ratios, so the two corners cannot both be brought to zero, and the chains are chosen to keep the worse of the two, and the spread, furthest inside their limits.
+
 Resets
 ------
 
