@@ -62,6 +62,31 @@ Clocks and resets
 
 Setup is timed with 250 ps of uncertainty and hold with 50 ps, and every path between ``clk`` and ``aclk`` with 350 ps and 150 ps, which include the 100 ps of alignment that the chip must keep.
 
+The insertion delay of each clock from its pin to the block's registers, on the final layout flat, late arrivals with the 5% derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - Slow corner, mean (earliest to latest)
+     - Fast corner, mean (earliest to latest)
+   * - ``clk``
+     - 21,988 registers and 54 memory clocks, partitions included
+     - 2.902 ns (2.761 to 3.001)
+     - 1.262 ns (1.179 to 1.357)
+   * - ``aclk``
+     - 111
+     - 2.898 ns (2.893 to 2.904)
+     - 1.224 ns (1.218 to 1.228)
+   * - ``tck``
+     - 75
+     - 0.645 ns (0.638 to 0.650)
+     - 0.282 ns (0.276 to 0.286)
+
+``clk`` reaches the top's own registers at a mean of 2.903 ns and the partitions' at 2.902 ns at the slow corner (1.237 and 1.270 ns at the fast corner), so the chip may take either mean as the block's.
+A chip tree that aligns ``clk`` and ``aclk`` at the block's pins leaves their registers within 0.04 ns of each other inside it.
+
 .. list-table::
    :header-rows: 1
 

@@ -162,24 +162,24 @@ It fails on negative slack, an unconstrained endpoint or a constraint that match
      - Hold (ns)
    * - func, slow
      - +0.668
-     - +0.170
+     - +0.176
    * - shift, slow
-     - +3.916
-     - +0.170
+     - +3.801
+     - +0.177
    * - bist, slow
      - +0.668
-     - +0.170
+     - +0.176
    * - func, fast
-     - +2.651
-     - +0.044
+     - +2.605
+     - +0.051
    * - shift, fast
-     - +6.811
+     - +6.767
      - +0.051
    * - bist, fast
-     - +2.651
+     - +2.605
      - +0.051
 
-These figures come from ``make check-flat-timing`` on the layouts of commit 296405d.
+These figures come from ``make check-flat-timing`` on the layouts of release 1.1 (commit 67e3fe6).
 The worst setup path lies in the partition, 0.082 ns below its own sign-off (+0.750 ns), because the router's extraction that flat timing reads finds about 3.6% more capacitance than sign-off's.
 Before sign-off read the kit's cell Liberty and the flow the kit's via resistance, the gap was 0.129 ns (run record Plane partition, flat setup slack against sign-off).
 Hold inside the partition is +0.051 ns flat against +0.047 ns at its sign-off.
@@ -187,11 +187,14 @@ Hold inside the partition is +0.051 ns flat against +0.047 ns at its sign-off.
 ``make check-flat-timing-bad`` times the functional mode with a 7.0 ns core clock and must fail.
 
 The same target measures the clock trees of the top (on the partition's timing views) and flat: insertion delay and skew per group of sinks, and the slew at every pin of each tree, per mode and corner.
-On the layouts of commit 296405d the 22,042 sinks of ``clk`` are reached flat between 2.35 and 3.04 ns at the slow corner (0.69 ns apart, top and partition registers together) and between 1.03 and 1.35 ns at the fast corner, and the worst slew on the tree is 0.337 ns at the slow corner, on the top's gated branch of the interpolator.
-On the layouts of commit 3c9c37d the spread had been 0.46 ns and the worst slew 0.245 ns.
-The kit's via resistance accounts for about 0.04 ns of each.
-The rest comes from the top's tree, which now reaches the partitions' clock pins through three buffers instead of four, so that their registers lie 0.43 ns ahead of the top's instead of 0.26 ns (run record Top and flat design, spread of the clk tree).
+In func mode it also holds the flat tree to the limits of the plan (Clocking): the mean arrival of the partitions' registers within 0.05 ns of the top's registers' mean at the slow and at the fast corner, the spread of ``clk`` over all its sinks at most 0.30 ns at the slow corner, and the mean of ``aclk``'s registers within 0.05 ns of that of all ``clk`` registers at both corners.
+On the layouts of release 1.1 the offset is +0.001 ns at the slow corner and -0.033 ns at the fast corner, the 22,042 sinks of ``clk`` are reached between 2.761 and 3.001 ns at the slow corner (0.240 ns apart) and between 1.179 and 1.357 ns at the fast corner, and ``aclk`` lies -0.004 and -0.039 ns from ``clk``.
+On those of release 1.0 the partitions' registers lay 0.431 and 0.155 ns ahead of the top's and the spread was 0.690 ns (run record Top and flat design, balance of the clk tree).
+``make check-clock-tree-bad-flat`` derates the cells inside the partitions and must fail on the offset and on the spread.
+The worst slew on the tree is 0.359 ns at the slow corner, on the top's gated branch of the interpolator, where it was 0.337 ns in release 1.0.
 No constraint of either level limits the slew on clock paths, so the slew check can only fail on a limit given to it, which ``make check-clock-tree-bad`` and ``check-clock-tree-bad-top`` do with 20 ps.
+``make port-margins`` times every port of the top alone and flat in each mode at both corners, and fails on a flat hold under 0.05 ns or a negative setup (run record Top, port margins alone and flat).
+``make hold-buffers`` classes the top's hold buffers by the worst hold path through each.
 
 Surviving mutants
 -----------------
@@ -237,8 +240,8 @@ Known weaknesses
 - The netlist simulations (scan shift, reset check, BIST, activity) run without delays, so they cover connection and order, not timing.
 - The scan chains are checked by shifting only; no test patterns are generated and no fault coverage is measured.
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
-- The top's tree balances its registers against the partitions' insertion delay only as closely as the tree builder settles, which on the same design varied over 0.22 ns at its own stage. On the layouts of commit 296405d the partitions' registers are reached 0.43 ns ahead of the top's at the slow corner, which sets most of the flat spread of 0.69 ns and moves the flat mean clock arrival ahead of the top's own. A step after the tree that delays the partitions' clock pins to a fixed offset was not tried (run record Top and flat design, spread of the clk tree).
+- The balance of the top's tree cannot bring both corners to zero, because a buffer stage scales by about 2.35 between the corners and the offsets it corrects by other ratios. On the layouts of release 1.1 the partitions' registers end 0.033 ns late at the fast corner and ``aclk``'s 0.039 ns early, against limits of 0.05 ns. The tree stage repeated from the placed top of commit 3c9c37d landed within the offset and spread limits but missed ``aclk``'s alignment by 0.001 ns at the slow corner and 0.008 ns at the fast corner (run record Top and flat design, balance of the clk tree).
 - Flat timing reads the partition's worst setup about 0.08 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules. Which of the two is nearer silicon was not checked (run record Plane partition, flat setup slack against sign-off).
-- Port budgets count from the register at the mean clock arrival of the level's registers. Flat, the mean of ``clk`` includes the partitions' registers, so on the layouts of commit 296405d the reference of the ``clk`` ports lies 0.105 ns earlier at the fast corner and 0.330 ns earlier at the slow corner than at the top alone, while ``aclk`` and ``tck`` keep the same reference. Each ``clk`` input therefore has 0.105 ns less hold flat and each ``clk`` output 0.330 ns less setup, which the top's repair does not see. ``scan_en``, whose minimum arrival lies 0.2 ns ahead of the reference, keeps the least, +0.044 ns of hold into the scan enables of the growth tracker against +0.150 ns at the top alone, below the top's hold repair margin of 0.05 ns. The next are ``res_ready`` with +0.127 ns of hold and ``res_data`` with +0.971 ns of setup (run record Top, port margins alone and flat).
+- Port budgets count from the register at the mean clock arrival of the level's registers, and flat the mean of ``clk`` includes the partitions' registers, which the top's repair does not see. On the balanced layouts of release 1.1 the two references lie within 0.018 ns of each other, so every ``clk`` port keeps within 0.020 ns of its margin at the top alone, and the smallest flat hold of any port is +0.063 ns on ``s_axi_araddr`` (run record Top, port margins alone and flat). The margin rests on the balance, and a layout that misses the balance limit by far would shift it again.
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
 - The sign-off runs do not check density, and the block, delivered without fill, lies below the kit's minimum density on Activ and on every metal, though above no maximum (run record Top, density without fill).

@@ -28,3 +28,7 @@ release_1_0,btt_top,release-bar sign-off (SIGNOFF PASS) in make release from an 
 release_1_0_flat,btt_top,flat timing (PASS),0.668,0,0.044,flat timing,0,not run,not recorded,Release 1.0
 btt_top_density,btt_top,kit density deck on the merged GDS (FAIL: minimum density on Activ and every metal; no fill),not run,not run,not run,not run,not run,310 density markers,544396,"Top, density without fill"
 btt_top_port_budgets,btt_top,every port timed at the top alone and flat (all pass; scan_en +0.044 ns hold flat),0.668,0,0.044,flat timing,not run,not run,not recorded,"Top, port margins alone and flat"
+btt_top_clock_balance,btt_top,flat clock-tree limits and flat timing on the balanced tree (PASS),0.668,0,0.051,flat timing,0,not run,not recorded,"Top and flat design, balance of the clk tree"
+btt_top_balance_repeat_b,btt_top,tree stage from the placed top of 3c9c37d to fill; flat offset and spread within limits; aclk alignment FAIL by 0.008 ns,not run,not run,not run,not run,not run,not run,not recorded,"Top and flat design, balance of the clk tree"
+btt_top_balance_repeat_c,btt_top,tree stage from release 1.0's placed top with the partition of 3c9c37d to fill; flat limits PASS,not run,not run,not run,not run,not run,not run,not recorded,"Top and flat design, balance of the clk tree"
+btt_top_port_budgets_1_1,btt_top,every port timed at the top alone and flat on the balanced tree (PASS; smallest flat hold +0.063 ns),0.668,0,0.051,flat timing,not run,not run,not recorded,"Top, port margins alone and flat"
