@@ -34,3 +34,13 @@ On the merged GDS of the top (layout of commit 296405d with the partition of f99
 
 It took 34 minutes on two threads and 3.0 GB.
 The check is not part of ``make signoff``, since the sign-off command checks antennas on the database; it runs on its own after ``make gds-top``.
+
+Release 1.1
+-----------
+
+``make check-antenna`` on the merged GDS of release 1.1 (commit 67e3fe6, top GDS ``36020b2fb0ab``, the same as the release run's) passed on one thread in 30 minutes, on 70,858,982 polygons:
+
+.. code-block:: text
+
+   rules 31, markers 0
+   PASS antenna_strict btt_top

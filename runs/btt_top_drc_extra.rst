@@ -42,3 +42,16 @@ It does not count markers inside the black box, which is why the run passes.
 In the merged GDS each pad sits on its Metal2 wire, and the merged Metal2 polygons that hold them cover 0.313 and 1.825 um2, measured in a short KLayout session on the merged GDS.
 The partition's own sign-off runs every rule, the extra ones too, on the same partition GDS, and passed.
 Which of the partition's shapes the command keeps in ``checked.gds`` was not traced.
+
+Release 1.1
+-----------
+
+The same run on the top of release 1.1 (commit 67e3fe6), whose GDS the release run rebuilt with the same SHA-256 (``36020b2fb0ab``), passed:
+
+.. code-block:: text
+
+   signoff run signoff/btt_top_drc_extra.toml --only drc -j 4 --out build/signoff/btt_top_drc_extra
+   PASS  drc          3 of 3 items passed, 3057 s
+
+It ran the same 862 rules with 0 violations.
+Its marker files hold the same two M2.d markers inside ``u_plane3`` as above, since the partition's GDS is that of release 1.0 (``0cb33608ca37``).

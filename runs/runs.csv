@@ -32,3 +32,5 @@ btt_top_clock_balance,btt_top,flat clock-tree limits and flat timing on the bala
 btt_top_balance_repeat_b,btt_top,tree stage from the placed top of 3c9c37d to fill; flat offset and spread within limits; aclk alignment FAIL by 0.008 ns,not run,not run,not run,not run,not run,not run,not recorded,"Top and flat design, balance of the clk tree"
 btt_top_balance_repeat_c,btt_top,tree stage from release 1.0's placed top with the partition of 3c9c37d to fill; flat limits PASS,not run,not run,not run,not run,not run,not run,not recorded,"Top and flat design, balance of the clk tree"
 btt_top_port_budgets_1_1,btt_top,every port timed at the top alone and flat on the balanced tree (PASS; smallest flat hold +0.063 ns),0.668,0,0.051,flat timing,not run,not run,not recorded,"Top, port margins alone and flat"
+btt_top_drc_extra_1_1,btt_top,DRC with the extra rules on release 1.1's GDS (PASS),not run,not run,not run,not run,0,0,not recorded,"Top, DRC with the deck's extra rules"
+btt_top_antenna_strict_1_1,btt_top,antenna check with diffusions joined per metal on release 1.1's GDS (PASS),not run,not run,not run,not run,not run,0,not recorded,Top antennas across the partitions' edges
