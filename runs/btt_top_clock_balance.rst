@@ -98,13 +98,21 @@ Flat figures come from ``make check-clock-tree-flat``, ``check-flat-timing``, ``
      - 709
      -
    * - Top's cell area (sign-off)
-     - 544,400 um2
-     - 535,070 um2
+     - 544,396 um2
+     - 537,685 um2
      -
    * - Top setup and hold alone (sign-off, all modes)
      - +0.877 and +0.053 ns
-     - +0.939 and +0.067 ns
+     - +1.033 and +0.061 ns
      - at least 0
+   * - Top's power at sign-off, of it clock power
+     - 146.21 and 8.44 mW
+     - 147.36 and 9.77 mW
+     -
+   * - Standard cells at full load, whole block; idle and partial load against it
+     - 119.37 mW; 10.2% and 21.4%
+     - 120.56 mW; 10.1% and 21.6%
+     - at most 15% and 40%
    * - Flat setup and hold (all modes)
      - +0.668 and +0.044 ns
      - +0.668 and +0.051 ns
@@ -122,6 +130,8 @@ Flat figures come from ``make check-clock-tree-flat``, ``check-flat-timing``, ``
      - +0.018 and +0.004 ns
      -
 
+The power figures come from the release runs (run records Release 1.0 and Release 1.1): the 143 new clock buffers raise the clock power by 1.33 mW, and with it full load and the partial-load ratio.
+On the same routed layout without the leaf buffers the spread was 0.259 ns and the offsets +0.027 and -0.021 ns, so there the leaf buffers gained 0.019 ns of spread and 29 hold buffers for about 1 mW, which the limit did not need.
 Release 1.0's figures come from its layouts as read by the same scripts; its hold buffers were counted by ``make hold-buffers`` on them, and the earlier record Top clock tree, routing and GDS counted 1,321 on an older layout.
 The 143 new clock buffers of ``clk`` are 14 stages ahead of the partitions' pins and 129 leaf buffers; the 930 of the tree builder and the 709 in each partition are as before.
 No clock buffer was taken out: the tree builder's three buffers on the way to each partition pin now drive its chain, and every other buffer drives registers or other buffers of the top's tree as built.

@@ -76,3 +76,19 @@ Not covered
 The simulation has no delays, so glitch power is left out, as at sign-off.
 SRAM power comes from the kit's typical Liberty, so the drop figures, which include it, are estimates; the ratios leave the SRAMs out.
 The partition's drop uses the activity of its busiest copy only.
+
+Release 1.1
+-----------
+
+The release run of 1.1 (commit 67e3fe6, run record Release 1.1) measured the balanced top with the same partition:
+
+.. code-block:: text
+
+   full design 160.851 mW, memories 40.294 mW, standard cells 120.557 mW
+   idle 12.19 mW = 10.1% of full (120.56 mW), limit 15%
+   partial 26.02 mW = 21.6% of full (120.56 mW), limit 40%
+   VDD partition 0.88 mV + top 13.30 mV = 14.18 mV = 1.181% of 1.2 V at 1.25x full load, limit 2.0%
+   VSS partition 1.70 mV + top 13.80 mV = 15.50 mV = 1.292% of 1.2 V at 1.25x full load, limit 2.0%
+
+The four partitions draw the same power as in release 1.0 (30.27 to 30.58 mW each with their memories), and the top level with its memories 39.20 mW against 38.01 mW.
+The rise is the clock power of the 143 buffers that balance the top's tree (run record Top and flat design, balance of the clk tree), and partial load, which keeps every clock running, rises with it from 21.4% to 21.6%.

@@ -34,3 +34,6 @@ btt_top_balance_repeat_c,btt_top,tree stage from release 1.0's placed top with t
 btt_top_port_budgets_1_1,btt_top,every port timed at the top alone and flat on the balanced tree (PASS; smallest flat hold +0.063 ns),0.668,0,0.051,flat timing,not run,not run,not recorded,"Top, port margins alone and flat"
 btt_top_drc_extra_1_1,btt_top,DRC with the extra rules on release 1.1's GDS (PASS),not run,not run,not run,not run,0,0,not recorded,"Top, DRC with the deck's extra rules"
 btt_top_antenna_strict_1_1,btt_top,antenna check with diffusions joined per metal on release 1.1's GDS (PASS),not run,not run,not run,not run,not run,0,not recorded,Top antennas across the partitions' edges
+release_1_1,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build,0.750,0,0.047,sign-off,0,0,974777,Release 1.1
+release_1_1,btt_top,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; every own check passed,1.033,0,0.061,sign-off,0,0,537685,Release 1.1
+release_1_1_flat,btt_top,flat timing and flat clock-tree limits (PASS),0.668,0,0.051,flat timing,0,not run,not recorded,Release 1.1

@@ -19,16 +19,16 @@ btt_top,bench_flag_latency_cycles,33
 btt_top,bench_idle_from_ns,9609
 btt_top,bench_partial_from_ns,9609
 btt_top,bench_results_per_turn,256
-btt_top,cell_area_um2,544396
+btt_top,cell_area_um2,537685
 btt_top,core_area_um2,1.14564e+07
 btt_top,die_area_um2,1.14735e+07
 btt_top,excepted_endpoints,450
 btt_top,exceptions,11
-btt_top,hold_slack_ns,0.052678
+btt_top,hold_slack_ns,0.06148
 btt_top,max_delays_ns,8.333
 btt_top,period_ns,8.333
-btt_top,power_mw,146.211
-btt_top,setup_slack_ns,0.877153
+btt_top,power_mw,147.356
+btt_top,setup_slack_ns,1.03349
 btt_top,synth_cells,21591
 btt_top,timed_endpoints,38928
-btt_top,wire_length_um,2.16994e+06
+btt_top,wire_length_um,2.15591e+06

@@ -5,59 +5,71 @@ Waterton-BTT is a four-plane bunch-by-bunch tune and instability tracker for a c
 Each plane keeps a 32-turn sliding DFT of eight bins for every filled bunch, finds the peak bin and sends it to the top, which interpolates the tune, tracks the peak's growth from turn to turn and flags unstable bunches.
 It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: the plane partition `btt_plane`, placed four times, and the top `btt_top`, with 18 SRAM macros in all.
 
-![The routed top level of commit 296405d, the same layout as release 1.0, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
+![The routed top level of release 1.1, commit 67e3fe6, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
 
 Status
 ------
 
-Release 1.0 is commit d7f9f1c.
-One run of `make release` from an empty build folder on that commit gave SIGNOFF PASS at both levels, in `make signoff` and at the release bars, with every one of the project's own checks passing, and built the hand-off (run record Release 1.0).
+Release 1.1 is commit 67e3fe6.
+One run of `make release` from an empty build folder on that commit gave SIGNOFF PASS at both levels, in `make signoff` and at the release bars, with every one of the project's own checks passing, and built the hand-off (run record Release 1.1).
 The design is signed off.
+Release 1.1 balances the top's `clk` tree against the partitions' registers: flat, the two groups' mean arrivals lie +0.001 ns apart at the slow corner and -0.033 ns at the fast corner, where release 1.0 left 0.431 and 0.155 ns, and `clk` spreads over 0.240 ns of its sinks instead of 0.690 ns (run record Top and flat design, balance of the clk tree).
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Sign-off of both levels, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` in the release run |
-| The project's own checks | closed: all nine of them in `make signoff` pass in the release run |
+| Sign-off of both levels, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` in the release run of 1.1 |
+| The project's own checks | closed: all ten of them in `make signoff` pass in the release run, the flat tree's balance and spread limits and the port margins among them |
+| Balance of the top's clock tree | closed: offset +0.001 and -0.033 ns (limit 0.05 ns), spread 0.240 ns (limit 0.30 ns); the tree stage repeated from the placed top of commit 3c9c37d and with the partition of 3c9c37d lands within both limits too |
+| Hold buffers of the top | closed: 772, down from 1,459, each class with its reason in the balance record |
+| Port references alone and flat | closed: every `clk` port within 0.020 ns between the levels, smallest flat hold +0.063 ns; `scan_en` needs no early arrival any more |
 | Outline goals, die area | closed: 1,658,862 um2 (at most 1,690,000) and 11,473,497 um2 (at most 11,700,000) |
 | Pending list | closed: `signoff/pending` is empty |
 | Planned size | closed: corrected unit by unit in the plan (Sizing parameter) |
-| The top's DRC with the deck's extra rules | closed: PASS on the released GDS, 862 rules in 3,661 s, in a run of its own (run record Top, DRC with the deck's extra rules) |
-| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the released GDS (run record Top antennas across the partitions' edges) |
+| The top's DRC with the deck's extra rules | closed: PASS on the GDS of release 1.1, 862 rules in 3,057 s, in a run of its own (run record Top, DRC with the deck's extra rules) |
+| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the GDS of release 1.1 (run record Top antennas across the partitions' edges) |
 | Hand-off views and the L outline of the abstract | closed: `make handoff`, `make check-notch`, Integration notes |
-| Release 1.0 | closed: commit d7f9f1c (run record Release 1.0) |
+| Releases 1.0 and 1.1 | closed: commits d7f9f1c and 67e3fe6 (run records Release 1.0 and Release 1.1) |
+| Alignment of `aclk` | open: within 0.05 ns on release 1.1 (-0.004 and -0.039 ns), but the tree stage repeated from the placed top of commit 3c9c37d misses it by 0.008 ns, since a buffer stage cannot correct both corners at once |
+| Clock power of the balance | open: the 143 balance buffers add 1.33 mW of clock power; 129 of them sit behind early leaves, which on the release layout gain 0.019 ns of spread that the limit does not need |
 | Density and fill | open: the sign-off runs leave density out, and the block carries no fill. The kit's density deck finds it below the minimum on Activ and on every metal, and above no maximum, so the chip's fill must cover its outline (Integration notes, Fill and density) |
-| Known weaknesses | open: listed in Verification (Known weaknesses), among them the balance of the top's clock tree against the partitions, scan checked by shifting only, and netlist simulations without delays |
+| Known weaknesses | open: listed in Verification (Known weaknesses), among them the corners' residue of the clock balance, scan checked by shifting only, and netlist simulations without delays |
 
-Release 1.0
+Release 1.1
 -----------
 
-The release commit is d7f9f1c.
-`make release THREADS=8` ran on a fresh clone of it with an empty build folder in 8,373 s: `make signoff` (6,368 s), then the sign-off of both levels at the release bars, then the hand-off of 27 files for the partition and 20 for the top.
-The released layouts have the same checksums as those checked step by step on commit 296405d, so the extra-rule DRC and the stricter antenna check of that build hold for the released GDS.
-Commits after d7f9f1c change records, documents and checks that run on their own, not the design, its constraints or its flow.
+The release commit is 67e3fe6.
+`make release THREADS=8` ran on a fresh clone of it with an empty build folder in 8,590 s: `make signoff` (6,642 s), then the sign-off of both levels at the release bars, then the hand-off of 27 files for the partition and 20 for the top.
+The released layouts have the same checksums as those checked step by step on the same commit, so the extra-rule DRC and the stricter antenna check of that build hold for the released GDS.
+Commits after 67e3fe6 change records and documents, not the design, its constraints or its flow.
+
+Release 1.0 is commit d7f9f1c; its run took 8,373 s (run record Release 1.0).
+It is rebuilt from its own commit, in a fresh clone checked out at d7f9f1c with an empty build folder, by `make release THREADS=8`.
 
 Targets and results
 -------------------
 
-Figures come from the release run on commit d7f9f1c (run record Release 1.0), from the runs named in each row.
+Figures come from the release run on commit 67e3fe6 (run record Release 1.1), from the runs named in each row.
 The run records are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.750 ns | release-bar sign-off, `runs/signoff_btt_plane.txt` |
 | Partition hold, every corner | at least 0 | +0.047 ns | same |
-| Top setup, timed with the partition's views | at least 0 | +0.877 ns | release-bar sign-off, `runs/signoff_btt_top.txt` |
-| Top hold | at least 0 | +0.053 ns | same |
-| Flat setup and hold, every mode, slow and fast | at least 0 | +0.668 ns and +0.044 ns | `make check-flat-timing`, `runs/make_signoff.txt` |
+| Top setup, timed with the partition's views | at least 0 | +1.033 ns | release-bar sign-off, `runs/signoff_btt_top.txt` |
+| Top hold | at least 0 | +0.061 ns | same |
+| Flat setup and hold, every mode, slow and fast | at least 0 | +0.668 ns and +0.051 ns | `make check-flat-timing`, `runs/make_signoff.txt` |
+| Flat offset of the partitions' registers from the top's, func | within 0.05 ns at the slow and the fast corner | +0.001 and -0.033 ns | `make check-clock-tree-flat`, same |
+| Flat spread of `clk` over its sinks, slow corner | at most 0.30 ns | 0.240 ns | same |
+| Flat hold at every port, every mode, both corners | at least 0.05 ns | +0.063 ns (`s_axi_araddr`) | `make port-margins`, same |
 | Results per turn | at least 256 | 256 | bench `workload` |
 | Flag latency, uncontended | at most 40 cycles | 33 cycles | bench `latency` |
-| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.2%, no SRAM selected | `make power-ratio`, run record Power ratios and drop maps |
-| Partial-load standard-cell power | at most 40% of full load | 21.4% | same |
+| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.1%, no SRAM selected | `make power-ratio`, `runs/make_signoff.txt` |
+| Partial-load standard-cell power | at most 40% of full load | 21.6% | same |
 | Static drop, partition, full load | at most 0.6% | 0.11% | sign-off of the partition |
-| Static drop, top, full load | at most 1.0% | 0.81% | sign-off of the top |
-| Static drop at 1.25 times full load, both levels | at most 2% | 1.13% (VDD), 1.24% (VSS) | `make ir-maps`, run record Power ratios and drop maps |
+| Static drop, top, full load | at most 1.0% | 0.85% | sign-off of the top |
+| Static drop at 1.25 times full load, both levels | at most 2% | 1.18% (VDD), 1.29% (VSS) | `make ir-maps`, `runs/make_signoff.txt` |
 | Memory BIST of 18 SRAMs on the final netlist | passes | 18 of 18 pass | `make bist-netlist` |
 | Control outputs known after reset, four states | none unknown | none, on RTL and netlist | `make xcheck` |
 | Scan shift through every chain | no mismatch | 0 mismatches, 4 chains of 1051 and 8 of 2760 or 2761 | `make check-scan` |
@@ -102,7 +114,7 @@ Layout of the repository
 | `constraints/` | SDC by level and mode (`func`, `shift`, `bist`) |
 | `flow/` | one Tcl script per layout stage and level, with its settings |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | the project's own checks (floorplan and scan targets, clock trees, flat timing, hold paths, scan chains, power ratios and drop maps, the notch, antennas) and the generators of the integration tables and the hand-off manifest |
+| `scripts/` | the project's own checks (floorplan and scan targets, clock trees and their balance, flat timing, hold paths, port margins, scan chains, power ratios and drop maps, the notch, antennas), the hold buffer classes, and the generators of the integration tables and the hand-off manifest |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools, with their versions |
 | `tests/` | test inputs that the project writes (`tests/cases/`) and the model check |
 
@@ -120,10 +132,11 @@ The project also needs the sign-off command `signoff` (1.6d), the IHP SG13G2 kit
     make signoff-top          # the top's whole sign-off, after the partition's
     make signoff              # both levels rebuilt to GDS, both sign-off runs and the project's own checks
     make handoff              # build/handoff/btt_plane and btt_top with a manifest each, after make signoff
-    make release              # make signoff, both sign-off runs at the release bars, then the hand-off (about 2.3 hours at 8 threads)
+    make release              # make signoff, both sign-off runs at the release bars, then the hand-off (about 2.4 hours at 8 threads)
 
-The project's own checks also run one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps` and `check-notch`.
-Each has a failing case that must fail: `check-floorplan-bad`, `check-clock-tree-bad`, `check-clock-tree-bad-top`, `check-flat-timing-bad`, `hold-paths-bad`, `check-scan-bad`, `netlist-sim-bad`, `power-ratio-bad`, `ir-maps-bad` and `check-notch-bad`.
+The project's own checks also run one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps` and `check-notch`.
+Each has a failing case that must fail: `check-floorplan-bad`, `check-clock-tree-bad`, `check-clock-tree-bad-top`, `check-clock-tree-bad-flat` (the balance and spread limits of the flat tree), `check-flat-timing-bad`, `hold-paths-bad`, `port-margins-bad`, `check-scan-bad`, `netlist-sim-bad`, `power-ratio-bad`, `ir-maps-bad` and `check-notch-bad`.
+`make hold-buffers` classes the top's hold buffers by the path that each one fixes.
 The integration notes' tables come from `make pin-table` and `make tap-table`, whose scripts fail on input they cannot place (`pin-table-bad`, `tap-table-bad`), and `handoff-bad` shows the manifest refusing an open or absent sign-off run.
 The top's DRC with the deck's extra rules, which a release run leaves out above 10,000 cells, runs on its own for over an hour:
 
