@@ -406,7 +406,7 @@ Delivered views
 ``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), and the drop maps per rail with their worst figures.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
 ``make release`` runs ``make signoff``, then both levels' sign-off at the release bars, then the hand-off of what the release runs passed.
-Release 1.0 is the hand-off of commit d7f9f1c, built by one such run from an empty build folder (run record Release 1.0).
+Release 1.1 is the hand-off of commit 67e3fe6, built by one such run from an empty build folder (run record Release 1.1); release 1.0 was that of commit d7f9f1c.
 The partition's views are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.
