@@ -5,7 +5,8 @@ On the layouts of release 1.0 the tree builder left the partitions' registers 0.
 The builder balances the top's registers against the insertion delay of the partition's timing view and settles wherever it happens to: eight repeated tree stages had moved that balance over 0.22 ns.
 The offset also moved the flat reference of the port budgets ahead of the top's own, which left ``scan_en`` +0.044 ns of flat hold, and the hold repair padded the paths from the partitions and from ``aclk`` into the top's registers with 407 of its 1,459 buffers.
 
-The tree stage now measures the tree it has built and evens it out, and the repair round on the routed layout measures it again; the plan (Clocking) derives the target and its limits.
+The tree stage now measures the tree it has built and evens it out, and the repair round on the routed layout measures it again.
+The plan (Clocking) derives the target and its limits.
 This record covers the flow's new steps, the layout of release 1.1 (commit 67e3fe6) against that of release 1.0 (commit d7f9f1c, the same layout as 296405d), and the tree stage repeated from two other starting points.
 
 Cause and fix
@@ -19,7 +20,8 @@ Both aim at the routed layout: routing had delayed the top's registers 0.114 to 
 
 The global-route stage no longer repairs hold.
 Its estimates put the top's registers about 0.15 ns later at the fast corner than the extraction of the routed layout does, measured on the same tree: the partitions' mean gap read +0.150 ns there and -0.028 ns extracted, ``aclk``'s +0.134 and -0.028 ns.
-From the same tree the stage inserted 1,014 hold buffers and the repair round 130 more, 1,377 in all with the tree stage's; without the stage's repair the repair round inserted 477, 710 in all, and hold ended at +0.069 ns.
+From the same tree the stage inserted 1,014 hold buffers and the repair round 130 more, 1,377 in all with the tree stage's.
+Without the stage's repair the repair round inserted 477, 710 in all, and hold ended at +0.069 ns.
 
 The repair round on the routed layout first measures the extracted tree.
 It puts a buffer behind each leaf of the top's tree whose registers routing left more than 0.10 ns ahead of the top's mean, adds or takes off partition and ``aclk`` stages where that brings the mean gap and the spread further inside their limits, resizes single stages for finer steps, and then repairs hold behind them:
@@ -132,11 +134,13 @@ Flat figures come from ``make check-clock-tree-flat``, ``check-flat-timing``, ``
 
 The power figures come from the release runs (run records Release 1.0 and Release 1.1): the 143 new clock buffers raise the clock power by 1.33 mW, and with it full load and the partial-load ratio.
 On the same routed layout without the leaf buffers the spread was 0.259 ns and the offsets +0.027 and -0.021 ns, so there the leaf buffers gained 0.019 ns of spread and 29 hold buffers for about 1 mW, which the limit did not need.
-Release 1.0's figures come from its layouts as read by the same scripts; its hold buffers were counted by ``make hold-buffers`` on them, and the earlier record Top clock tree, routing and GDS counted 1,321 on an older layout.
-The 143 new clock buffers of ``clk`` are 14 stages ahead of the partitions' pins and 129 leaf buffers; the 930 of the tree builder and the 709 in each partition are as before.
+Release 1.0's figures come from its layouts as read by the same scripts, and its hold buffers were counted by ``make hold-buffers`` on them.
+The earlier record Top clock tree, routing and GDS counted 1,321 on an older layout.
+The 143 new clock buffers of ``clk`` are 14 stages ahead of the partitions' pins and 129 leaf buffers, and the 930 of the tree builder and the 709 in each partition are as before.
 No clock buffer was taken out: the tree builder's three buffers on the way to each partition pin now drive its chain, and every other buffer drives registers or other buffers of the top's tree as built.
 The worst slew on the tree rose from 0.337 to 0.359 ns at the slow corner, at the same pin, ``clkbuf_2_0_0__00320_/A`` on the interpolator's gated branch.
-That pin is the far load of the tree builder's net ``clknet_0__00320_``, driven by the same ``sg13g2_buf_16`` at the same place in both layouts, which the router laid with 0.316 pF against 0.312 pF at the slow corner; the balance does not touch the net, and no limit of either level's constraints applies to it.
+That pin is the far load of the tree builder's net ``clknet_0__00320_``, driven by the same ``sg13g2_buf_16`` at the same place in both layouts, which the router laid with 0.316 pF against 0.312 pF at the slow corner.
+The balance does not touch the net, and no limit of either level's constraints applies to it.
 
 Hold buffers by the worst hold path through each (``make hold-buffers``, fast corner):
 
@@ -227,7 +231,7 @@ The routed top of release 1.1 (commit 67e3fe6), from ``make runs/pictures/btt_to
 Not checked
 -----------
 
-Only the func mode is held to the limits; the shift and bist modes use the same trees and report the same figures at both corners.
+Only the func mode is held to the limits, since the shift and bist modes use the same trees and report the same figures at both corners.
 The typical corner was not measured.
 ``aclk``'s alignment at both corners rests on the ratio of the layout's delays between the corners, and on layout B it misses.
 The chains were not tried with cells of another delay ratio, such as inverter pairs.

@@ -126,7 +126,8 @@ Against release 1.0
 
 Four figures fall, all within their limits, and one cause sets them.
 The 143 clock buffers that the balance adds to ``clk`` (14 stages ahead of the partitions' pins and 129 behind early leaves) switch on every edge, so the top's clock power rises by 1.33 mW, the whole block's standard-cell power at full load by 1.19 mW (1.0%), the drops by 0.04 to 0.05 points, and the partial-load ratio by 0.2 points, since partial load keeps every clock running.
-On the same routed layout without the leaf buffers the spread was 0.259 ns, within its limit, and the offsets +0.027 and -0.021 ns, so on this layout the leaf buffers gained 0.019 ns of spread and 29 hold buffers for about 1 mW; a leaf step that acts only where the spread needs it is left open.
+On the same routed layout without the leaf buffers the spread was 0.259 ns, within its limit, and the offsets +0.027 and -0.021 ns, so on this layout the leaf buffers gained 0.019 ns of spread and 29 hold buffers for about 1 mW.
+A leaf step that acts only where the spread needs it is left open.
 The worst slew on the flat tree rose from 0.337 to 0.359 ns on the same pin, as the balance record explains.
 
 What the release run did not check, as its reports say:
@@ -136,7 +137,7 @@ What the release run did not check, as its reports say:
 - Inside each level, the kit's SRAMs are black boxes to DRC and LVS, and at the top the partition is a black box checked by its own run.
 - Equivalence and the RTL check compare with ``scan_en`` at 0 and leave the scan outputs out.
 - Power comes from activity without cell delays, so glitch power is left out.
-- The balance limits hold in func mode; the shift and bist modes use the same trees.
+- The balance limits are checked in func mode, and the shift and bist modes use the same trees.
 - ``aclk``'s alignment holds on this layout, but the tree stage repeated from the placed top of commit 3c9c37d missed it by 0.008 ns (run record Top and flat design, balance of the clk tree).
 
 Rebuilding release 1.0

@@ -21,9 +21,9 @@ What is closed and what is open:
 |---|---|
 | Sign-off of both levels, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` in the release run of 1.1 |
 | The project's own checks | closed: all ten of them in `make signoff` pass in the release run, the flat tree's balance and spread limits and the port margins among them |
-| Balance of the top's clock tree | closed: offset +0.001 and -0.033 ns (limit 0.05 ns), spread 0.240 ns (limit 0.30 ns); the tree stage repeated from the placed top of commit 3c9c37d and with the partition of 3c9c37d lands within both limits too |
+| Balance of the top's clock tree | closed: offset +0.001 and -0.033 ns (limit 0.05 ns), spread 0.240 ns (limit 0.30 ns), and the tree stage repeated from the placed top of commit 3c9c37d and with the partition of 3c9c37d lands within both limits too |
 | Hold buffers of the top | closed: 772, down from 1,459, each class with its reason in the balance record |
-| Port references alone and flat | closed: every `clk` port within 0.020 ns between the levels, smallest flat hold +0.063 ns; `scan_en` needs no early arrival any more |
+| Port references alone and flat | closed: every `clk` port within 0.020 ns between the levels, smallest flat hold +0.063 ns, and `scan_en` needs no early arrival any more |
 | Outline goals, die area | closed: 1,658,862 um2 (at most 1,690,000) and 11,473,497 um2 (at most 11,700,000) |
 | Pending list | closed: `signoff/pending` is empty |
 | Planned size | closed: corrected unit by unit in the plan (Sizing parameter) |
@@ -32,7 +32,7 @@ What is closed and what is open:
 | Hand-off views and the L outline of the abstract | closed: `make handoff`, `make check-notch`, Integration notes |
 | Releases 1.0 and 1.1 | closed: commits d7f9f1c and 67e3fe6 (run records Release 1.0 and Release 1.1) |
 | Alignment of `aclk` | open: within 0.05 ns on release 1.1 (-0.004 and -0.039 ns), but the tree stage repeated from the placed top of commit 3c9c37d misses it by 0.008 ns, since a buffer stage cannot correct both corners at once |
-| Clock power of the balance | open: the 143 balance buffers add 1.33 mW of clock power; 129 of them sit behind early leaves, which on the release layout gain 0.019 ns of spread that the limit does not need |
+| Clock power of the balance | open: the 143 balance buffers add 1.33 mW of clock power, and 129 of them sit behind early leaves, which on the release layout gain 0.019 ns of spread that the limit does not need |
 | Density and fill | open: the sign-off runs leave density out, and the block carries no fill. The kit's density deck finds it below the minimum on Activ and on every metal, and above no maximum, so the chip's fill must cover its outline (Integration notes, Fill and density) |
 | Known weaknesses | open: listed in Verification (Known weaknesses), among them the corners' residue of the clock balance, scan checked by shifting only, and netlist simulations without delays |
 
@@ -44,7 +44,7 @@ The release commit is 67e3fe6.
 The released layouts have the same checksums as those checked step by step on the same commit, so the extra-rule DRC and the stricter antenna check of that build hold for the released GDS.
 Commits after 67e3fe6 change records and documents, not the design, its constraints or its flow.
 
-Release 1.0 is commit d7f9f1c; its run took 8,373 s (run record Release 1.0).
+Release 1.0 is commit d7f9f1c, and its run took 8,373 s (run record Release 1.0).
 It is rebuilt from its own commit, in a fresh clone checked out at d7f9f1c with an empty build folder, by `make release THREADS=8`.
 
 Targets and results
