@@ -102,26 +102,48 @@ $(PLANE)/6_4_eco.odb: $(PLANE)/6_3_route.odb $(call stamp,$(PLANE)/stamps/6_4_ec
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/eco.tcl,6_4_eco)
 	grep -E '^(setup|eco:)' $(PLANE)/logs/6_4_eco.log
 
-$(PLANE)/6_final.odb: $(PLANE)/6_4_eco.odb $(call stamp,$(PLANE)/stamps/6_final,$(PLANE_SDC) flow/plane/finish.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
-	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/finish.tcl,6_final)
-	grep -E 'Found|violations' $(PLANE)/logs/6_final.log
+# filler cells, then the fill: the routed layout with its fillers, the fill worked out on it
+# (decap cells, metal fill for the database, Activ fill and the outline for the GDS), and the
+# final database with the fill applied
+$(PLANE)/6_5_finish.odb: $(PLANE)/6_4_eco.odb $(call stamp,$(PLANE)/stamps/6_5_finish,$(PLANE_SDC) flow/plane/finish.tcl flow/common/fill_query.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/finish.tcl,6_5_finish)
 
-$(PLANE)/6_final.def $(PLANE)/6_final.v: $(PLANE)/6_final.odb ;
+$(PLANE)/6_5_finish.def $(PLANE)/fill/facts.txt: $(PLANE)/6_5_finish.odb ;
 
 # The memories' GDS holds empty placeholders for the cells of its bit array.
 PLANE_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(PLANE_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+PLANE_FINAL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(PLANE_LEFS)
 
-$(PLANE)/6_final.gds: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/6_final_gds,flow/plane/merge_gds.py $(PLANE_GDS) $(LAYER_MAP),$(PDK_ROOT))
+# arguments: build folder, settings, LEF files, GDS files
+define fill_geometry
+klayout -zz -r flow/common/fill.py -rd def_file=$(1)/6_5_finish.def -rd facts_file=$(1)/fill/facts.txt \
+  -rd settings=$(2) -rd out_dir=$(1)/fill -rd lef_files="$(3)" -rd gds_files="$(4)" -rd map_file=$(LAYER_MAP) \
+  > $(1)/logs/fill_geometry.log 2>&1 || { tail -20 $(1)/logs/fill_geometry.log; false; }
+cat $(1)/fill/fill.rpt
+endef
+
+$(PLANE)/fill/metal.txt: $(PLANE)/6_5_finish.odb $(call stamp,$(PLANE)/stamps/fill_geometry,flow/common/fill.py flow/plane/fill.json $(PLANE_GDS) $(PLANE_FINAL_LEFS) $(LAYER_MAP),$(PDK_ROOT))
+	$(call fill_geometry,$(PLANE),flow/plane/fill.json,$(PLANE_FINAL_LEFS),$(PLANE_GDS))
+
+$(PLANE)/fill/decaps.txt $(PLANE)/fill/front.gds: $(PLANE)/fill/metal.txt ;
+
+$(PLANE)/6_final.odb: $(PLANE)/6_5_finish.odb $(PLANE)/fill/metal.txt $(call stamp,$(PLANE)/stamps/6_final,$(PLANE_SDC) flow/plane/fill.tcl flow/common/fill_apply.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/fill.tcl,6_final)
+	grep -E '^fill:|Found|violations' $(PLANE)/logs/6_final.log
+
+$(PLANE)/6_final.def $(PLANE)/6_final.v: $(PLANE)/6_final.odb ;
+
+$(PLANE)/6_final.gds: $(PLANE)/6_final.odb $(PLANE)/fill/front.gds $(call stamp,$(PLANE)/stamps/6_final_gds,flow/plane/merge_gds.py $(PLANE_GDS) $(LAYER_MAP),$(PDK_ROOT))
 	klayout -zz -r flow/plane/merge_gds.py -rd def_file=$(PLANE)/6_final.def -rd out_file=$@ \
-	  -rd lef_files="$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(PLANE_LEFS)" \
+	  -rd lef_files="$(PLANE_FINAL_LEFS)" -rd extra_gds=$(PLANE)/fill/front.gds \
 	  -rd gds_files="$(PLANE_GDS)" -rd map_file=$(LAYER_MAP) -rd allow_empty='RM_IHPSG13_[12]P_BITKIT_.*' \
 	  > $(PLANE)/logs/6_final_gds.log 2>&1 || { tail -20 $(PLANE)/logs/6_final_gds.log; false; }
 	tail -1 $(PLANE)/logs/6_final_gds.log
 
 # hand-off views, each timing corner in a session of its own
 PLANE_VIEWS := $(PLANE)/views
-PLANE_VIEW_FLOW := flow/plane/views.tcl flow/plane/abstract_straps.tcl flow/common/abstract.tcl $(PLANE_LATE_FLOW)
+PLANE_VIEW_FLOW := flow/plane/views.tcl flow/common/fill_apply.tcl flow/plane/abstract_straps.tcl flow/common/abstract.tcl $(PLANE_LATE_FLOW)
 
 $(PLANE_VIEWS)/btt_plane.lef: export FLOW_VIEW := layout
 $(PLANE_VIEWS)/btt_plane.lef: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_layout,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
@@ -164,45 +186,70 @@ check-clock-tree-bad: gds-plane views-plane
 # SIGNOFF_FLAGS=--record renews the partition's row of the sign-off record
 PLANE_SIGNOFF ?= $(BUILD)/signoff/btt_plane
 SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= $(THREADS)
 
 signoff-plane: check-clock-tree-plane gds-plane views-plane
-	signoff run signoff/btt_plane.toml --out $(PLANE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/btt_plane.toml --out $(PLANE_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # The top's levels check reads the partition's whole run, so that run comes first.
 TOP_SIGNOFF ?= $(BUILD)/signoff/btt_top
 
 signoff-top: gds-top views-plane
 	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
-	signoff run signoff/btt_top.toml --out $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/btt_top.toml --out $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# The top's sign-off runs the deck's main rules, so its extra rules run on their own.
+signoff-top-extra: gds-top views-plane
+	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
+	signoff run signoff/btt_top_drc_extra.toml --only drc --out $(BUILD)/signoff/btt_top_drc_extra -j $(SIGNOFF_CORES)
 
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each with the
-# record renewed, and the project's own checks. Every step runs even when an earlier one
-# fails, and the summary lists each.
-SIGNOFF_STEPS := signoff-plane signoff-top check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
+# record renewed, the top's extra rules, and the project's own checks. The partition's run
+# comes first, since the top's runs trust the partition's GDS by it. The top's runs and the
+# own checks then run side by side, the own checks one after the other, on layouts that are
+# built beforehand. Every step runs even when an earlier one fails, and the summary lists each.
+SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
   check-scan netlist-sim power-ratio ir-maps check-notch
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+TOP_SIGNOFF_FLAGS ?= --record
+SIDE_STEPS ?= signoff-top-extra
+SIDE_CORES ?= 4
 
-.PHONY: signoff
+# arguments: step, its log's name, make arguments
+define signoff_step
+if $(MAKE) --no-print-directory $(1) $(3) > $(BUILD)/signoff_logs/$(2).log 2>&1; \
+  then echo "PASS $(2)"; else echo "FAIL $(2) (log $(BUILD)/signoff_logs/$(2).log)"; fi | tee -a $(SIGNOFF_SUMMARY)
+endef
+
+.PHONY: signoff signoff-top-extra signoff-plane-release
 signoff:
 	mkdir -p $(BUILD)/signoff_logs
 	: > $(SIGNOFF_SUMMARY)
-	for step in $(SIGNOFF_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step SIGNOFF_FLAGS=--record > $(BUILD)/signoff_logs/$$step.log 2>&1; \
-	  then echo "PASS $$step"; else echo "FAIL $$step (log $(BUILD)/signoff_logs/$$step.log)"; fi | tee -a $(SIGNOFF_SUMMARY); \
-	done
-	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-plane.log $(BUILD)/signoff_logs/signoff-top.log | tee -a $(SIGNOFF_SUMMARY) || true
-	! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
-	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -eq 2
+	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top > $(BUILD)/signoff_logs/layout.log 2>&1
+	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top >> $(BUILD)/signoff_logs/layout.log 2>&1
+	$(call signoff_step,signoff-plane,signoff-plane,SIGNOFF_FLAGS=--record)
+	{ $(call signoff_step,signoff-top,signoff-top,SIGNOFF_FLAGS="$(TOP_SIGNOFF_FLAGS)") & \
+	  for step in $(SIDE_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_CORES=$(SIDE_CORES)) & done; \
+	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
+	  wait; }
+	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-*.log | tee -a $(SIGNOFF_SUMMARY) || true
+	! grep -q '^FAIL\|^SIGNOFF \(FAIL\|OPEN\|ERROR\)' $(SIGNOFF_SUMMARY)
+	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -ge 2
 
-# A release: the whole sign-off, which renews the record, then both levels' sign-off at the
-# release bars, which compare their figures with that record, then the hand-off of what
-# the release runs passed.
+# the partition at the release bars
+signoff-plane-release: gds-plane views-plane
+	signoff run signoff/btt_plane.toml --out $(BUILD)/signoff/release/btt_plane -j $(SIGNOFF_CORES) --release
+
+# A release: the whole sign-off, in which the top's run applies the release bars as it renews
+# the record and the partition runs at the release bars beside it, then the hand-off of what
+# the release runs passed. The top's density rules take most of an hour and a half, so the
+# top runs once.
 RELEASE_SIGNOFF := PLANE_SIGNOFF=$(BUILD)/signoff/release/btt_plane TOP_SIGNOFF=$(BUILD)/signoff/release/btt_top
 
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff
-	$(MAKE) --no-print-directory signoff-plane signoff-top SIGNOFF_FLAGS=--release $(RELEASE_SIGNOFF)
+	$(MAKE) --no-print-directory signoff TOP_SIGNOFF=$(BUILD)/signoff/release/btt_top TOP_SIGNOFF_FLAGS="--record --release" \
+	  SIDE_STEPS="signoff-top-extra signoff-plane-release"
 	$(MAKE) --no-print-directory handoff $(RELEASE_SIGNOFF)
 
 equivalence-plane: $(PLANE)/5_place.odb
@@ -250,13 +297,30 @@ $(TOP)/6_4_eco.odb: $(TOP)/6_3_route.odb $(TOP)/partition_insertion.tcl $(call s
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/eco.tcl,6_4_eco)
 	grep -E '^(setup|eco:|balance: +mean|balance: .*(added|within))' $(TOP)/logs/6_4_eco.log
 
-$(TOP)/6_final.odb: $(TOP)/6_4_eco.odb $(call stamp,$(TOP)/stamps/6_final,$(TOP_SDC_FILES) flow/top/finish.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
-	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/finish.tcl,6_final)
-	grep -E 'Found|violations' $(TOP)/logs/6_final.log
+TOP_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(TOP_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
+TOP_FINAL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach memory,$(TOP_MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef) $(abspath $(PLANE_VIEWS)/btt_plane.lef)
+
+$(TOP)/6_5_finish.odb: $(TOP)/6_4_eco.odb $(call stamp,$(TOP)/stamps/6_5_finish,$(TOP_SDC_FILES) flow/top/finish.tcl flow/common/fill_query.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/finish.tcl,6_5_finish)
+
+$(TOP)/6_5_finish.def $(TOP)/fill/facts.txt: $(TOP)/6_5_finish.odb ;
+
+# The partition's abstract and GDS are built in the same make run, so they are prerequisites
+# by date, and the stamp hashes only files that exist before the run.
+$(TOP)/fill/metal.txt: $(TOP)/6_5_finish.odb $(PLANE)/6_final.gds $(PLANE_VIEWS)/btt_plane.lef \
+  $(call stamp,$(TOP)/stamps/fill_geometry,flow/common/fill.py flow/top/fill.json $(TOP_GDS) $(filter-out $(abspath $(PLANE_VIEWS))/%,$(TOP_FINAL_LEFS)) $(LAYER_MAP),$(PDK_ROOT))
+	$(call fill_geometry,$(TOP),flow/top/fill.json,$(TOP_FINAL_LEFS),$(TOP_GDS) $(abspath $(PLANE)/6_final.gds))
+
+$(TOP)/fill/decaps.txt $(TOP)/fill/front.gds: $(TOP)/fill/metal.txt ;
+
+$(TOP)/6_final.odb: $(TOP)/6_5_finish.odb $(TOP)/fill/metal.txt $(call stamp,$(TOP)/stamps/6_final,$(TOP_SDC_FILES) flow/top/fill.tcl flow/common/fill_apply.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/fill.tcl,6_final)
+	grep -E '^fill:|Found|violations' $(TOP)/logs/6_final.log
 
 # the top's hand-off views, each timing corner in a session of its own
 TOP_VIEWS := $(TOP)/views
-TOP_VIEW_FLOW := flow/top/views.tcl flow/common/abstract.tcl constraints/btt_top/common.sdc $(TOP_LATE_FLOW)
+TOP_VIEW_FLOW := flow/top/views.tcl flow/common/fill_apply.tcl flow/common/abstract.tcl constraints/btt_top/common.sdc $(TOP_LATE_FLOW)
 
 views-top: $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TOP_VIEWS)/btt_top$(view))
 
@@ -277,13 +341,10 @@ $(TOP_VIEWS)/btt_top_fast.lib: $(TOP)/6_final.odb $(PLANE_VIEWS)/btt_plane_fast.
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/views.tcl,views_fast)
 
 # The partitions come into the top's GDS from their own routed GDS.
-TOP_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach memory,$(TOP_MEMORIES),$(KIT)/sg13g2_sram/gds/$(memory).gds)
-TOP_FINAL_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-  $(foreach memory,$(TOP_MEMORIES),$(KIT)/sg13g2_sram/lef/$(memory).lef) $(abspath $(PLANE_VIEWS)/btt_plane.lef)
-
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PLANE)/6_final.gds $(call stamp,$(TOP)/stamps/6_final_gds,flow/plane/merge_gds.py $(TOP_GDS) $(TOP_FINAL_LEFS) $(LAYER_MAP),$(PDK_ROOT))
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PLANE)/6_final.gds $(TOP)/fill/front.gds $(PLANE_VIEWS)/btt_plane.lef \
+  $(call stamp,$(TOP)/stamps/6_final_gds,flow/plane/merge_gds.py $(TOP_GDS) $(filter-out $(abspath $(PLANE_VIEWS))/%,$(TOP_FINAL_LEFS)) $(LAYER_MAP),$(PDK_ROOT))
 	klayout -zz -r flow/plane/merge_gds.py -rd def_file=$(TOP)/6_final.def -rd out_file=$@ \
-	  -rd lef_files="$(TOP_FINAL_LEFS)" -rd gds_files="$(TOP_GDS) $(abspath $(PLANE)/6_final.gds)" \
+	  -rd lef_files="$(TOP_FINAL_LEFS)" -rd gds_files="$(TOP_GDS) $(abspath $(PLANE)/6_final.gds)" -rd extra_gds=$(TOP)/fill/front.gds \
 	  -rd map_file=$(LAYER_MAP) -rd allow_empty='RM_IHPSG13_[12]P_BITKIT_.*' \
 	  > $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; false; }
 	tail -1 $(TOP)/logs/6_final_gds.log
@@ -354,6 +415,13 @@ runs/pictures/btt_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
 	mkdir -p runs/pictures
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=600 $(PICTURE) > $(TOP)/logs/picture_routed.log 2>&1
+
+# Metal2 and Metal3 with their fill where a partition's edge meets the top's logic
+runs/pictures/btt_top_fill_edge.png: $(TOP)/6_final.gds scripts/fill_picture.py
+	mkdir -p runs/pictures
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/fill_picture.py -rd gds=$(TOP)/6_final.gds \
+	  -rd def_file=$(TOP)/6_final.def -rd out=$@ > $(TOP)/logs/picture_fill.log 2>&1 || { tail -5 $(TOP)/logs/picture_fill.log; false; }
+	tail -3 $(TOP)/logs/picture_fill.log
 
 clean-plane:
 	rm -rf $(PLANE)
@@ -537,7 +605,7 @@ FLAT_CLOCK_TREE_CHECK = sta -no_splash -no_init -exit scripts/clock_tree.tcl
 TOP_MODES := func shift bist
 TOP_CORNERS := slow fast
 FLAT_INPUTS = CHECK_TOP_NETLIST=$(TOP)/6_final.v CHECK_PLANE_NETLIST=$(PLANE)/6_final.v \
-  CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane
+  CHECK_SPEF=$(TOP)/6_final_routed CHECK_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane
 
 .PHONY: check-flat check-flat-timing check-flat-timing-bad check-clock-tree-top check-clock-tree-flat \
   check-clock-tree-bad-top check-clock-tree-bad-flat
@@ -652,7 +720,7 @@ HOLD_BUFFERS = openroad -no_splash -no_init -exit scripts/hold_buffers.tcl
 hold-buffers: gds-top views-plane
 	mkdir -p $(HOLD)
 	status=0; pids=""; for corner in $(TOP_CORNERS); do \
-	  CHECK_DEF=$(TOP)/6_final.def CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SPEF=$(TOP)/6_4_eco_routed \
+	  CHECK_DEF=$(TOP)/6_final.def CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SPEF=$(TOP)/6_final_routed \
 	    CHECK_SDC=constraints/btt_top/func.sdc CHECK_CORNER=$$corner CHECK_REPORT=$(HOLD)/buffers_$$corner.rpt \
 	    $(HOLD_BUFFERS) > $(HOLD)/buffers_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	done; \
@@ -666,7 +734,7 @@ check-clock-tree-top: gds-top views-plane
 	status=0; for mode in $(TOP_MODES); do \
 	  CHECK_LEVEL=top CHECK_MODE=$$mode CHECK_CLOCK="clk aclk tck" CHECK_CORNERS="$(TOP_CORNERS)" \
 	    CHECK_DEF=$(TOP)/6_final.def CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SDC=constraints/btt_top/$$mode.sdc \
-	    CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_REPORT=$(FLAT)/clock_tree_top_$$mode.rpt $(CLOCK_TREE_CHECK) \
+	    CHECK_SPEF=$(TOP)/6_final_routed CHECK_REPORT=$(FLAT)/clock_tree_top_$$mode.rpt $(CLOCK_TREE_CHECK) \
 	    > $(FLAT)/clock_tree_top_$$mode.log 2>&1 || status=1; \
 	  tail -1 $(FLAT)/clock_tree_top_$$mode.log; \
 	done; exit $$status
@@ -710,7 +778,7 @@ check-clock-tree-bad-top: gds-top views-plane
 	mkdir -p $(FLAT)
 	CHECK_LEVEL=top CHECK_MODE=func CHECK_CLOCK=clk CHECK_CORNERS="$(TOP_CORNERS)" CHECK_DEF=$(TOP)/6_final.def \
 	  CHECK_VIEWS=$(PLANE_VIEWS) CHECK_SDC="constraints/btt_top/func.sdc tests/cases/clock_slew_tight.sdc" \
-	  CHECK_SPEF=$(TOP)/6_4_eco_routed CHECK_REPORT=$(FLAT)/clock_tree_bad_top.rpt $(CLOCK_TREE_CHECK) \
+	  CHECK_SPEF=$(TOP)/6_final_routed CHECK_REPORT=$(FLAT)/clock_tree_bad_top.rpt $(CLOCK_TREE_CHECK) \
 	  > $(FLAT)/clock_tree_bad_top.log 2>&1 \
 	  && { tail -5 $(FLAT)/clock_tree_bad_top.log; echo "the check passed a clock-path limit of 20 ps"; exit 1; } || true
 	grep -q '^FAIL clock_tree func' $(FLAT)/clock_tree_bad_top.log

@@ -6,6 +6,10 @@ synth = "build/btt_plane/1_synth.v"
 def = "build/btt_plane/6_final.def"
 gds = "build/btt_plane/6_final.gds"
 
+# The kit's density rules run on the filled layout.
+[decks]
+density = true
+
 # The flow builds on the kit's own technology and cell LEFs, whose via rules its
 # power grid uses, so the layout is read with the same views.
 [platform]

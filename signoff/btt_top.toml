@@ -4,4 +4,6 @@ include = "signoff/btt_top_base.toml"
 # the top runs the main rules as a release run does. The partition runs them all.
 [decks]
 extra_rules = false
+# The kit's density rules run on the filled layout, over the outline's boundary shape.
+density = true
 

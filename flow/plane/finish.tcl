@@ -1,28 +1,21 @@
 source flow/common/kit.tcl
 source flow/plane/settings.tcl
 source flow/plane/route_settings.tcl
+source flow/common/fill_query.tcl
 set corners {slow fast}
 set stage_input 6_4_eco.odb
 set ::clock_tree_built 1
 source flow/plane/corners.tcl
-file mkdir $build/reports
+file mkdir $build/reports $build/fill
 
-# fill
+# filler cells in the rows
 filler_placement $fill_cells
 global_connect
 check_placement
 
-# final views of the layout
-write_db $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells $fill_cells $build/6_final.v
-
-# rules and antennas with the fill in
-# The database is written first, so that a miss can be looked at.
-drt::check_drc -output_file $build/reports/6_final_drc.rpt
-check_antennas -report_file $build/reports/6_final_antenna.rpt
-foreach report {6_final_drc.rpt 6_final_antenna.rpt} {
-  if {[file size $build/reports/$report] > 0} {
-    error "the final layout breaks rules, see $build/reports/$report"
-  }
-}
+# the routed layout for the fill stage, and what it must know of the database: the fill keeps
+# farther from the nets whose setup slack is short, so the query lists every net under 2 ns
+read_routed_parasitics $build/6_5_finish_routed
+write_db $build/6_5_finish.odb
+write_def $build/6_5_finish.def
+fill_query $build/fill/facts.txt 2.0

@@ -39,6 +39,15 @@ for layer in layout.layer_infos():
     region = pya.Region(top.shapes(pins)) - pya.Region(top.shapes(drawn))
     top.shapes(drawn).insert(region)
 
+# Shapes that the GDS alone holds (Activ fill, the outline) join the top cell.
+if globals().get("extra_gds"):
+    extra = pya.Layout()
+    extra.read(extra_gds)
+    if extra.top_cell().name != top.name:
+        sys.exit(f"{extra_gds} holds {extra.top_cell().name}, not {top.name}")
+    for index, info in zip(extra.layer_indexes(), extra.layer_infos()):
+        top.shapes(layout.layer(info)).insert(extra.top_cell().shapes(index))
+
 # no time stamps, so that the same layout gives the same file
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False

@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/plane/settings.tcl
 source flow/plane/route_settings.tcl
+source flow/common/fill_apply.tcl
 set view $::env(FLOW_VIEW)
 set stage_input 6_final.odb
 set ::clock_tree_built 1
@@ -15,7 +16,8 @@ if {$view eq "layout"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   source flow/plane/abstract_straps.tcl
   open_supply_straps $views/$design.lef
-  write_verilog -remove_cells $fill_cells $views/$design.v
+  block_fill_only $views/$design.lef TopMetal2 $build/fill/metal.txt
+  write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/$design.v
   write_sdc $views/$design.sdc
 
   # antenna areas of the pins

@@ -40,7 +40,9 @@ set aclk_allowance {slow 0.100 fast 0.000}
 set aclk_first_delay {slow 0.060 fast 0.027}
 
 # timing repair
-set setup_margin 0.05
+# Setup is repaired to 0.8 ns, so that flat timing on the filled layout, which reads about
+# 0.1 ns worse than the top alone, keeps its 0.6 ns.
+set setup_margin 0.8
 set hold_margin 0.05
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

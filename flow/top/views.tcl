@@ -1,6 +1,7 @@
 source flow/common/kit.tcl
 source flow/top/settings.tcl
 source flow/top/route_settings.tcl
+source flow/common/fill_apply.tcl
 set view $::env(FLOW_VIEW)
 set stage_input 6_final.odb
 set ::clock_tree_built 1
@@ -13,7 +14,7 @@ if {$view eq "layout"} {
 
   # abstract, netlist and constraints
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_verilog -remove_cells $fill_cells $views/$design.v
+  write_verilog -remove_cells [concat $fill_cells $decap_cells] $views/$design.v
   write_sdc $views/$design.sdc
 
   # notch of the neighbour's block, from its placement blockage in the floorplan
