@@ -60,21 +60,16 @@
         {
           "w": 3.0,
           "h": 3.0,
-          "gap": 0.6
+          "gap": 0.45
         },
         {
           "w": 1.0,
           "h": 4.0,
-          "gap": 0.5
+          "gap": 0.45
         },
         {
           "w": 1.0,
           "h": 1.0,
-          "gap": 0.5
-        },
-        {
-          "w": 0.6,
-          "h": 2.0,
           "gap": 0.45
         }
       ]
@@ -86,22 +81,17 @@
         {
           "w": 3.0,
           "h": 3.0,
-          "gap": 0.6
+          "gap": 0.45
         },
         {
           "w": 4.0,
           "h": 1.0,
-          "gap": 0.5
+          "gap": 0.45
         },
         {
           "w": 1.0,
           "h": 1.0,
-          "gap": 0.5
-        },
-        {
-          "w": 2.0,
-          "h": 0.6,
-          "gap": 0.5
+          "gap": 0.45
         }
       ]
     },
