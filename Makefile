@@ -211,7 +211,7 @@ signoff-top-extra: gds-top views-plane
 SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
   check-scan netlist-sim power-ratio ir-maps check-notch
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
-TOP_SIGNOFF_FLAGS ?= --record
+TOP_STEP ?= signoff-top
 SIDE_STEPS ?= signoff-top-extra
 SIDE_CORES ?= 4
 
@@ -228,7 +228,7 @@ signoff:
 	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top > $(BUILD)/signoff_logs/layout.log 2>&1
 	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top >> $(BUILD)/signoff_logs/layout.log 2>&1
 	$(call signoff_step,signoff-plane,signoff-plane,SIGNOFF_FLAGS=--record)
-	{ $(call signoff_step,signoff-top,signoff-top,SIGNOFF_FLAGS="$(TOP_SIGNOFF_FLAGS)") & \
+	{ $(call signoff_step,$(TOP_STEP),$(TOP_STEP),SIGNOFF_FLAGS=--record) & \
 	  for step in $(SIDE_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_CORES=$(SIDE_CORES)) & done; \
 	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
 	  wait; }
@@ -240,16 +240,24 @@ signoff:
 signoff-plane-release: gds-plane views-plane
 	signoff run signoff/btt_plane.toml --out $(BUILD)/signoff/release/btt_plane -j $(SIGNOFF_CORES) --release
 
-# A release: the whole sign-off, in which the top's run applies the release bars as it renews
-# the record and the partition runs at the release bars beside it, then the hand-off of what
-# the release runs passed. The top's density rules take most of an hour and a half, so the
-# top runs once.
+# The top's record from every check but DRC and LVS, whose figures stand, then the top at the
+# release bars, which compares with it. The top's density rules take over an hour, so its
+# DRC runs once, in the release-bar run.
+TOP_RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
+
+signoff-top-release: gds-top views-plane
+	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
+	signoff run signoff/btt_top.toml --out $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --record --only $(TOP_RECORD_CHECKS)
+	signoff run signoff/btt_top.toml --out $(BUILD)/signoff/release/btt_top -j $(SIGNOFF_CORES) --release
+
+# A release: the whole sign-off, in which the top's record run and its release-bar run take
+# the place of its sign-off run and the partition runs at the release bars beside them, then
+# the hand-off of what the release runs passed.
 RELEASE_SIGNOFF := PLANE_SIGNOFF=$(BUILD)/signoff/release/btt_plane TOP_SIGNOFF=$(BUILD)/signoff/release/btt_top
 
-.PHONY: release
+.PHONY: release signoff-top-release
 release:
-	$(MAKE) --no-print-directory signoff TOP_SIGNOFF=$(BUILD)/signoff/release/btt_top TOP_SIGNOFF_FLAGS="--record --release" \
-	  SIDE_STEPS="signoff-top-extra signoff-plane-release"
+	$(MAKE) --no-print-directory signoff TOP_STEP=signoff-top-release SIDE_STEPS="signoff-top-extra signoff-plane-release"
 	$(MAKE) --no-print-directory handoff $(RELEASE_SIGNOFF)
 
 equivalence-plane: $(PLANE)/5_place.odb
