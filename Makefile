@@ -232,9 +232,24 @@ signoff:
 	  for step in $(SIDE_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_CORES=$(SIDE_CORES)) & done; \
 	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
 	  wait; }
+	$(call signoff_step,check-density-windows,check-density-windows,)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-*.log | tee -a $(SIGNOFF_SUMMARY) || true
 	! grep -q '^FAIL\|^SIGNOFF \(FAIL\|OPEN\|ERROR\)' $(SIGNOFF_SUMMARY)
 	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -ge 2
+
+# The kit's density deck counts the notch as empty in the 800 um windows that straddle the
+# top's inner corner, so those rules stand in signoff/pending. Within the outline, by the
+# deck's own figures in the top's run, every flagged window must meet its minimum.
+DENSITY_REPORT ?= $(TOP_SIGNOFF)/drc/density.lyrdb
+
+check-density-windows:
+	python3 scripts/density_windows.py $(DENSITY_REPORT)
+
+# a window under its minimum within the outline must fail
+check-density-windows-bad:
+	! python3 scripts/density_windows.py tests/cases/density_windows_bad.lyrdb
+
+.PHONY: check-density-windows check-density-windows-bad
 
 # the partition at the release bars
 signoff-plane-release: gds-plane views-plane
@@ -257,7 +272,8 @@ RELEASE_SIGNOFF := PLANE_SIGNOFF=$(BUILD)/signoff/release/btt_plane TOP_SIGNOFF=
 
 .PHONY: release signoff-top-release
 release:
-	$(MAKE) --no-print-directory signoff TOP_STEP=signoff-top-release SIDE_STEPS="signoff-top-extra signoff-plane-release"
+	$(MAKE) --no-print-directory signoff TOP_STEP=signoff-top-release SIDE_STEPS="signoff-top-extra signoff-plane-release" \
+	  DENSITY_REPORT=$(BUILD)/signoff/release/btt_top/drc/density.lyrdb
 	$(MAKE) --no-print-directory handoff $(RELEASE_SIGNOFF)
 
 equivalence-plane: $(PLANE)/5_place.odb
