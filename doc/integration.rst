@@ -369,36 +369,69 @@ The memory test, if it is run, comes before the planes are enabled.
 Fill and density
 ----------------
 
-The block is delivered without metal or active fill, and its sign-off runs do not check density.
-The kit's density deck on the merged GDS of release 1.0 gives these global densities, and every rule that it breaks is a minimum:
+Release 1.1, the signed-off hand-off, carries no fill.
+The kit's density deck finds it below the minimum on Activ and on every metal, and above no maximum, so with that release the chip's fill must reach into the outline on Activ and every metal from Metal1 to TopMetal2, to the kit's global minimums and to 25% in any 800 um window (run record Top, density without fill).
+
+The layout of commit 8a5034c fills its outline at both levels (plan, Fill) and is the one that the rest of this section describes.
+Its partition is signed off with the kit's density rules, and its top meets every density rule but the windows over the notch, which stand open (run record Fill of both levels), so it is not yet a release.
+Inside its L outline the block holds fill on Metal1 to Metal5, TopMetal1 and TopMetal2 (datatype 22) and Activ fill (1/22), and decap cells in place of part of its filler cells.
+The top's GDS carries the outline as a prBoundary shape (189/0), which the kit's density deck takes as the area of the design.
+GatPoly meets its minimum without fill and is not filled.
+
+No layer inside the outline is left to the chip, and the chip must not add fill there.
+Outside the outline the chip's fill should keep at least 2 um from it, as the block's own fill does from the inside.
+The notch holds the neighbour's capture block, which brings its own fill, and any part of the notch that the neighbour leaves empty is the chip's to fill.
+The block draws nothing in the notch beyond the sample pins that touch its edges.
+The block's fill keeps 3 um from its pins, so the chip's wires can land on them.
+Metal fill lies in the block's DEF (FILLS) as well as in its GDS, and Activ fill only in the GDS.
+
+The densities of the filled block over its outline come from the sign-off runs of commit 8a5034c, and every global minimum is met.
+The kit's deck flags 8 to 13 windows of 800 um a layer at the top, all over the notch, because it counts the notch as empty.
+Within the outline the lowest of them holds 29.2% (Metal2), and with the block as it is the neighbour's block must bring at most 22.9% of Activ and 24.2% of any metal in the notch's part of those windows for them to meet 25% on the chip.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - Density in the block
+     - Partition
+     - Top
      - Kit's global range
    * - Activ
-     - 23.07%
+     - 37.81%
+     - 36.93%
      - 35% to 55%
    * - GatPoly
-     - 15.23%
+     - 23.54%
+     - 21.91%
      - at least 15%
    * - Metal1
-     - 19.24%
+     - 38.24%
+     - 38.54%
      - 35% to 60%
-   * - Metal2, Metal3, Metal4
-     - 10.93%, 13.77%, 10.92%
+   * - Metal2
+     - 35.82%
+     - 35.51%
+     - 35% to 60%
+   * - Metal3
+     - 37.25%
+     - 37.07%
+     - 35% to 60%
+   * - Metal4
+     - 40.61%
+     - 40.02%
      - 35% to 60%
    * - Metal5
-     - 8.41%
+     - 45.17%
+     - 43.78%
      - 35% to 60%
-   * - TopMetal1, TopMetal2
-     - 7.54%, 9.96%
+   * - TopMetal1
+     - 40.10%
+     - 38.59%
      - 25% to 70%
-
-The chip's fill must therefore reach into the block's outline on Activ and on every metal from Metal1 to TopMetal2, to the kit's window minimum of 25% in any 800 um square as well as to the global figures.
-No window of the block exceeds a maximum (run record Top, density without fill).
+   * - TopMetal2
+     - 25.14%
+     - 40.41%
+     - 25% to 70%
 
 Delivered views
 ---------------

@@ -543,6 +543,91 @@ TopMetal2 lines wider than 5 um keep 5 um to any neighbour that runs beside them
 Static drop is at most 2% at 1.25 times full-load power, which is 1.6% at the full-load power that sign-off simulates.
 The drops of the two levels add, so the partition is given 0.6% from its TopMetal1 pins and the top 1.0% from the taps to the partition pins and its own cells.
 
+Fill
+----
+
+Each level fills what lies inside its own outline, as a stage of its flow on the routed database, so that the chip adds nothing inside the block and sign-off judges the layout that is delivered.
+The partition fills Metal1 to Metal5, TopMetal1 between its supply straps, TopMetal2 in the lanes described below, and Activ where no cell stands.
+The top fills the same layers in its channels, its band of logic, around its two memories and in the supply strips along the west and north edges, but never over a partition.
+Metal fill is part of the database (the DEF's fill section), so the router's rule check, the GDS comparison and the flow's extraction all see it.
+The database has no Activ layer, so Activ fill is drawn into the GDS alone, in the level's top cell and away from every cell.
+The top's GDS also carries its L-shaped outline as a boundary shape (prBoundary, 189/0), over which the kit's density rules measure the top; without it they would take the bounding box, notch included.
+The deck's windows of 800 um are still measured over their whole area, so a window over the notch counts the neighbour's block as empty and cannot be met by the block alone; the block's aim there is the rule's minimum within the outline.
+
+The spaces kept by the fill are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - Space
+     - Reason
+   * - a wire or cell shape of the same metal
+     - 0.45 um (Metal2), 0.5 um (Metal3), 0.6 um (Metal1, Metal4, Metal5), 3 um (TopMetal1, TopMetal2)
+     - the smallest spaces that bring Metal2 and Metal3 to 35% in the partition's routed rows; the kit asks for 0.42 um (MFil.c) and 3 um (TM1Fil.c, TM2Fil.c)
+   * - a guarded net on the same metal
+     - 2 um
+     - guarded nets are every clock net, the balance stages' included, and every net whose setup slack before fill is under 1 ns
+   * - a guarded net on the metal above or below
+     - 0.5 um beyond its outline
+     - area capacitance to fill right over or under a wire is the largest part of what fill adds
+   * - the level's edge and the notch
+     - 2 um
+     - fill of two levels then stands at least 4 um apart, and wires that reach the partitions' pins keep their room
+   * - a pin
+     - 3 um
+     - the level above lands its wires on the pin from outside
+   * - a memory, Metal1 to Metal4
+     - 1 um
+     - the memory's own metal; Metal5 and above are filled over it
+   * - a partition, at the top, on every layer
+     - 2 um
+     - the partition's own fill lies inside its edge
+   * - a cell, for Activ fill
+     - 1.1 um
+     - AFil.c (1.1 um to GatPoly and contacts) and AFil.d (1 um to NWell), which a cell's outline includes
+
+Metal fill is laid in three passes: 3 um squares, then 1 um by 4 um strips along the layer's routing direction, then 1 um squares.
+Tiles stand 0.45 um apart on Metal2 and Metal3 and 0.5 to 0.6 um on the other metals, and a tile that lands closer to another, across a sliver of blocked area, is dropped (MFil.b asks 0.42 um).
+TopMetal1 takes 7 um squares 3 um apart, and TopMetal2 takes 8 um squares at the top.
+Every tile is at least 1 um wide (MFil.a1) and no wider, either way, than the kit's maximum (5 um on Metal1 to Metal5, 10 um on TopMetal1 and TopMetal2).
+
+The guard is what keeps timing.
+Without it the partition's worst path in the flow's own extraction fell from +0.666 ns to +0.532 ns and its clock insertion rose by 36 ps; with it the path is at +0.653 ns and the insertion 8 ps longer.
+
+TopMetal1 and TopMetal2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's TopMetal1 straps carry its supply, the top lays its own TopMetal1 only over them, and the partition's abstract blocks TopMetal1 everywhere else.
+The partition therefore fills TopMetal1 between its straps, and the top fills TopMetal1 only in its own area.
+
+TopMetal2 belongs to the top's grid: straps 4 um wide every 30 um (VDD and VSS in turn, the first 20 um above the core's edge) across the whole block, with the chip's taps on the north ring and at the west ends of the straps.
+The partition must still reach 25% of TopMetal2 by itself.
+In the partition's frame the top's straps fall at 4.22 um modulo 30 um in ``u_plane0`` and ``u_plane1``, at 24.88 um in ``u_plane2`` and at 0.76 um in ``u_plane3``.
+With their 2 um half width and the 3 um that TM2Fil.c asks, the band from 9.22 um to 19.88 um of every 30 um is free in all four placements.
+The partition fills rows of 10 um squares from 9.5 um to 19.5 um, on a 13 um pitch along the row, which is 25.1% of its area, and its abstract blocks TopMetal2 over those rows only.
+A change of the top's floorplan or strap pitch must keep these phases; the router's rule check on the top and LVS would otherwise find a strap over a row.
+The top fills TopMetal2 between its own straps in its own area.
+
+Activ
+~~~~~
+
+Activ is the layer that the rows hold back, because a plain filler cell carries less Activ than a logic cell and sign-off allows no device layer over a cell.
+The partition measured 34.46% of Activ before fill against the kit's 35%.
+Its rows held 36,801 ``sg13g2_fill_8`` (5.33 um2 of Activ each) and 6,178 ``sg13g2_fill_4`` (2.49 um2).
+A ``sg13g2_decap_8`` with a ``sg13g2_fill_1`` in the place of a ``sg13g2_fill_8`` carries 6.79 um2 (1.46 um2 more), and a ``sg13g2_decap_4`` in the place of a ``sg13g2_fill_4`` 3.54 um2 (1.05 um2 more).
+Swapped everywhere, the decap cells would add 0.060 mm2, or 3.6 points, and Activ fill where no cell stands (the memories' halos and the core's margin) adds 0.008 mm2, or 0.5 points.
+A decap cell placed after routing can break M1.b, so the fill stage swaps a filler cell only where the routed Metal1 keeps 0.2 um from the decap's own Metal1 (M1.b asks 0.18 um).
+That held for 33,958 of 42,979 filler cells, and the partition reached 37.81%.
+
+The top had 2.648 mm2 of Activ before fill, 23.07% of its bounding box but 32.8% of its L outline (8.062 mm2).
+The four partitions add 0.056 mm2 each, the top's own decap cells (12,675 of its 18,610 filler cells of four and eight sites) 0.017 mm2, and Activ fill in the supply strips, the channels and the memories' halos 0.091 mm2, which brings the top to about 37% (36.93% measured).
+Every 800 um window of the partition held more than 25% of Activ before fill.
+
+The decap cells leak 791 pW (``sg13g2_decap_8``) and 396 pW (``sg13g2_decap_4``) each at the typical corner, 25.3 uW in each partition and 8.8 uW at the top, 0.110 mW in all.
+Added to idle and full load alike, on the filled layout it moves the idle ratio from 10.3% to 10.4% of full load (run record Power ratios and drop maps, Filled layout).
+GatPoly meets its minimum in the rows and gets no fill.
+
 Timing margins
 --------------
 
@@ -550,6 +635,7 @@ The ring memory's read takes 6.56 ns from the clock at the slow corner, 6.62 ns 
 With 0.25 ns of uncertainty and 0.31 ns of scan flip-flop setup, 0.82 ns remain for clock skew, so the capture registers hang on the macro's own clock branch and the skew between them is bounded in the partition's constraints.
 The bin banks' read (5.2 ns, 5.46 ns derated) leaves about 2.3 ns.
 The partition's ports are registered on both sides, so their budgets are set at about half a period each.
+The top repairs setup to 0.8 ns at its tree and global-route stages, since flat timing on the filled layout reads about 0.1 ns below the top alone and must keep 0.6 ns.
 
 Power targets
 -------------

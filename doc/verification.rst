@@ -180,6 +180,7 @@ It fails on negative slack, an unconstrained endpoint or a constraint that match
      - +0.051
 
 These figures come from ``make check-flat-timing`` on the layouts of release 1.1 (commit 67e3fe6).
+On the filled layouts of commit 8a5034c, with the fill in the flow's extraction, the same target gives setup +0.654 ns and hold +0.060 ns (run record Fill of both levels).
 The worst setup path lies in the partition, 0.082 ns below its own sign-off (+0.750 ns), because the router's extraction that flat timing reads finds about 3.6% more capacitance than sign-off's.
 Before sign-off read the kit's cell Liberty and the flow the kit's via resistance, the gap was 0.129 ns (run record Plane partition, flat setup slack against sign-off).
 Hold inside the partition is +0.051 ns flat against +0.047 ns at its sign-off.
@@ -241,7 +242,9 @@ Known weaknesses
 - The scan chains are checked by shifting only; no test patterns are generated and no fault coverage is measured.
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
 - The balance of the top's tree cannot bring both corners to zero, because a buffer stage scales by about 2.35 between the corners and the offsets it corrects by other ratios. On the layouts of release 1.1 the partitions' registers end 0.033 ns late at the fast corner and ``aclk``'s 0.039 ns early, against limits of 0.05 ns. The tree stage repeated from the placed top of commit 3c9c37d landed within the offset and spread limits but missed ``aclk``'s alignment by 0.001 ns at the slow corner and 0.008 ns at the fast corner (run record Top and flat design, balance of the clk tree).
-- Flat timing reads the partition's worst setup about 0.08 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules. Which of the two is nearer silicon was not checked (run record Plane partition, flat setup slack against sign-off).
+- Flat timing reads the partition's worst setup about 0.1 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules without fill and counts the fill, which sign-off's leaves out. Which of the two is nearer silicon was not checked (run records Plane partition, flat setup slack against sign-off, and Fill of both levels).
 - Port budgets count from the register at the mean clock arrival of the level's registers, and flat the mean of ``clk`` includes the partitions' registers, which the top's repair does not see. On the balanced layouts of release 1.1 the two references lie within 0.018 ns of each other, so every ``clk`` port keeps within 0.020 ns of its margin at the top alone, and the smallest flat hold of any port is +0.063 ns on ``s_axi_araddr`` (run record Top, port margins alone and flat). The margin rests on the balance, and a layout that misses the balance limit by far would shift it again.
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
-- The sign-off runs do not check density, and the block, delivered without fill, lies below the kit's minimum density on Activ and on every metal, though above no maximum (run record Top, density without fill).
+- Sign-off's extraction leaves the fill out, so sign-off's timing is that of the layout without fill. Flat timing, the flat tree's limits and the port margins read the flow's extraction, which counts the fill and finds 6.1% more capacitance in the partition and 3.0% more at the top than before fill; they pass on it (run record Fill of both levels). How that extraction models the fill was not determined.
+- Every global density minimum is met at both levels, and no window of the partition misses. At the top, 8 to 13 windows of 800 um a layer over the notch miss 25% in the kit's deck, which counts the notch as empty. They stand in ``signoff/pending``, and ``make check-density-windows`` holds each to its minimum within the outline by the deck's own figures, which no run of the kit's deck on the whole chip has confirmed (run record Fill of both levels).
+- TopMetal2 in the partition stands at 25.14% against 25%, and the partition's TopMetal2 rows fit only the top's present strap phases. A change of the top's floorplan or strap pitch must keep those phases (plan, Fill).

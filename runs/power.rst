@@ -92,3 +92,22 @@ The release run of 1.1 (commit 67e3fe6, run record Release 1.1) measured the bal
 
 The four partitions draw the same power as in release 1.0 (30.27 to 30.58 mW each with their memories), and the top level with its memories 39.20 mW against 38.01 mW.
 The rise is the clock power of the 143 buffers that balance the top's tree (run record Top and flat design, balance of the clk tree), and partial load, which keeps every clock running, rises with it from 21.4% to 21.6%.
+
+Filled layout, commit 8a5034c
+-----------------------------
+
+The release run of commit 8a5034c (run record Release run of commit 8a5034c) measured the filled layouts, whose top has a tree rebuilt on the partition's filled views:
+
+.. code-block:: text
+
+   full design 160.436 mW, memories 40.294 mW, standard cells 120.142 mW
+   idle 12.35 mW = 10.3% of full (120.14 mW), limit 15%
+   partial 25.81 mW = 21.5% of full (120.14 mW), limit 40%
+   VDD partition 0.89 mV + top 12.70 mV = 13.59 mV = 1.133% of 1.2 V at 1.25x full load, limit 2.0%
+   VSS partition 1.73 mV + top 13.30 mV = 15.03 mV = 1.252% of 1.2 V at 1.25x full load, limit 2.0%
+
+Idle rises from 10.1% to 10.3% and partial load falls from 21.6% to 21.5%, both within their limits; the top's rebuilt tree draws 8.53 mW of clock power at sign-off against 9.77 mW in release 1.1.
+The ratios come from the final netlists, which leave out filler and decap cells, so they do not hold the decap cells' leakage.
+At the typical corner that is 791 pW a ``sg13g2_decap_8`` and 396 pW a ``sg13g2_decap_4``: 25.3 uW in each partition (29,941 and 4,017 cells) and 8.8 uW at the top (9,573 and 3,102), 0.110 mW in all.
+Added to idle and to full load it gives 12.46 mW of 120.25 mW, 10.4%.
+The ratios and the drop read the views' extraction, which counts the fill's capacitance, while sign-off's power and drop read its own extraction, which leaves the fill out.

@@ -37,3 +37,9 @@ btt_top_antenna_strict_1_1,btt_top,antenna check with diffusions joined per meta
 release_1_1,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build,0.750,0,0.047,sign-off,0,0,974777,Release 1.1
 release_1_1,btt_top,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; every own check passed,1.033,0,0.061,sign-off,0,0,537685,Release 1.1
 release_1_1_flat,btt_top,flat timing and flat clock-tree limits (PASS),0.668,0,0.051,flat timing,0,not run,not recorded,Release 1.1
+fill_plane,btt_plane,DRC with density and the extra rules (PASS) and LVS (PASS) on the filled layout,0.750,0,0.047,sign-off,0,0,not recorded,Fill of both levels
+fill_top,btt_top,DRC with density (FAIL: 61 window markers over the notch; open in signoff/pending) and LVS (PASS) on the filled layout,1.132,0,0.062,sign-off,0,61 density window markers,537280,Fill of both levels
+fill_flat,btt_top,flat timing and flat clock-tree limits with the fill in the flow's extraction (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Fill of both levels
+release_run_8a5034c,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; density checked on the filled layout,0.750,0,0.047,sign-off,0,0,not recorded,Release run of commit 8a5034c
+release_run_8a5034c,btt_top,release-bar sign-off (FAIL: density windows over the notch only; 30 other checks passed); every own check passed,1.132,0,0.062,sign-off,0,61 density window markers,537282,Release run of commit 8a5034c
+release_run_8a5034c_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release run of commit 8a5034c

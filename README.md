@@ -5,47 +5,73 @@ Waterton-BTT is a four-plane bunch-by-bunch tune and instability tracker for a c
 Each plane keeps a 32-turn sliding DFT of eight bins for every filled bunch, finds the peak bin and sends it to the top, which interpolates the tune, tracks the peak's growth from turn to turn and flags unstable bunches.
 It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: the plane partition `btt_plane`, placed four times, and the top `btt_top`, with 18 SRAM macros in all.
 
-![The routed top level of release 1.1, commit 67e3fe6, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
+![The routed and filled top level of commit 8a5034c, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
 
 Status
 ------
 
-Release 1.1 is commit 67e3fe6.
+Release 1.1 is commit 67e3fe6, and it is the signed-off release.
 One run of `make release` from an empty build folder on that commit gave SIGNOFF PASS at both levels, in `make signoff` and at the release bars, with every one of the project's own checks passing, and built the hand-off (run record Release 1.1).
-The design is signed off.
-Release 1.1 balances the top's `clk` tree against the partitions' registers: flat, the two groups' mean arrivals lie +0.001 ns apart at the slow corner and -0.033 ns at the fast corner, where release 1.0 left 0.431 and 0.155 ns, and `clk` spreads over 0.240 ns of its sinks instead of 0.690 ns (run record Top and flat design, balance of the clk tree).
+It carries no fill, so the chip's fill must reach into its outline (Integration notes, Fill and density).
+
+Since then both levels fill their outlines in a stage of their flow, and both sign-off configurations run the kit's density rules (run record Fill of both levels).
+On the filled layout of commit 8a5034c the partition gives SIGNOFF PASS, at the release bars too, and the top passes every check but the density rules of the 800 um windows that straddle the notch.
+The kit's density deck counts the notch, which holds the neighbour's block, as empty in those windows, and within the outline each of them meets its minimum by the deck's own figures.
+Those two rules stand in `signoff/pending` with reasons that start with `tool:`, and `make check-density-windows` stands in for them. The top's sign-off can then at best be SIGNOFF OPEN, which the release bars refuse, so release 1.2 is not cut.
+`make release` was run from an empty build folder on commit 8a5034c all the same, and its results are recorded (run record Release run of commit 8a5034c).
 
 What is closed and what is open:
 
 | Item | State |
 |---|---|
-| Sign-off of both levels, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` in the release run of 1.1 |
-| The project's own checks | closed: all ten of them in `make signoff` pass in the release run, the flat tree's balance and spread limits and the port margins among them |
-| Balance of the top's clock tree | closed: offset +0.001 and -0.033 ns (limit 0.05 ns), spread 0.240 ns (limit 0.30 ns), and the tree stage repeated from the placed top of commit 3c9c37d and with the partition of 3c9c37d lands within both limits too |
-| Hold buffers of the top | closed: 772, down from 1,459, each class with its reason in the balance record |
-| Port references alone and flat | closed: every `clk` port within 0.020 ns between the levels, smallest flat hold +0.063 ns, and `scan_en` needs no early arrival any more |
+| Sign-off of release 1.1, release bars | closed: SIGNOFF PASS for `btt_plane` (30 checks) and `btt_top` (31 checks) with `--release` in the release run of 1.1 |
+| Fill inside the block | closed on commit 8a5034c: Metal1 to TopMetal2 fill in the database, Activ fill and the L outline in the GDS, decap cells in place of 33,958 of the partition's and 12,675 of the top's filler cells |
+| Global density | closed: every global minimum met at both levels, the top measured over its L outline (plan, Fill) |
+| Density in 800 um windows, partition | closed: no window under a minimum |
+| Density in 800 um windows, top | open (`tool:` rows in `signoff/pending`): 12 Activ windows and 8 to 13 windows a metal, all over the notch, miss 25% over the whole window; within the outline the lowest is 29.2% (Metal2), and `make check-density-windows` passes |
+| Sign-off of the filled layout | open: SIGNOFF PASS for `btt_plane`, in `make signoff` and at the release bars; for `btt_top`, SIGNOFF FAIL on the window rules alone in the release run of 8a5034c, before they were listed; with the rows in `signoff/pending` the same results give SIGNOFF OPEN, though no run has been repeated with them |
+| DRC and LVS on the filled layouts | closed but for the density windows: the partition passes the deck's main and extra rules and LVS, the top the main rules and LVS in its sign-off run and the 862 extra rules in a run of their own (`make signoff-top-extra`) |
+| Timing with the fill | closed: flat setup +0.654 ns (at least +0.60 ns), flat hold +0.060 ns (at least +0.05 ns), flat tree offset -0.020 and -0.021 ns, spread 0.217 ns, `aclk` +0.022 and -0.034 ns, smallest flat hold at a port +0.063 ns (`s_axi_araddr`), read on the flow's extraction, which counts the fill; sign-off's extraction leaves the fill out |
+| The project's own checks on the filled layout | closed: all ten in `make signoff` pass in the release run of 8a5034c, and `make check-density-windows` passes on its top's report |
+| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the filled top's GDS, no marker (37 minutes) |
 | Outline goals, die area | closed: 1,658,862 um2 (at most 1,690,000) and 11,473,497 um2 (at most 11,700,000) |
-| Pending list | closed: `signoff/pending` is empty |
-| Planned size | closed: corrected unit by unit in the plan (Sizing parameter) |
-| The top's DRC with the deck's extra rules | closed: PASS on the GDS of release 1.1, 862 rules in 3,057 s, in a run of its own (run record Top, DRC with the deck's extra rules) |
-| Antennas with diffusions joined per metal | closed: `make check-antenna` passes on the GDS of release 1.1 (run record Top antennas across the partitions' edges) |
-| Hand-off views and the L outline of the abstract | closed: `make handoff`, `make check-notch`, Integration notes |
 | Releases 1.0 and 1.1 | closed: commits d7f9f1c and 67e3fe6 (run records Release 1.0 and Release 1.1) |
-| Alignment of `aclk` | open: within 0.05 ns on release 1.1 (-0.004 and -0.039 ns), but the tree stage repeated from the placed top of commit 3c9c37d misses it by 0.008 ns, since a buffer stage cannot correct both corners at once |
-| Clock power of the balance | open: the 143 balance buffers add 1.33 mW of clock power, and 129 of them sit behind early leaves, which on the release layout gain 0.019 ns of spread that the limit does not need |
-| Density and fill | open: the sign-off runs leave density out, and the block carries no fill. The kit's density deck finds it below the minimum on Activ and on every metal, and above no maximum, so the chip's fill must cover its outline (Integration notes, Fill and density) |
-| Known weaknesses | open: listed in Verification (Known weaknesses), among them the corners' residue of the clock balance, scan checked by shifting only, and netlist simulations without delays |
+| Release 1.2 | open: not cut while the top's window rules stand in `signoff/pending` |
+| Alignment of `aclk` | open: within 0.05 ns on the filled layout (+0.022 and -0.034 ns), but a buffer stage cannot correct both corners at once, and an earlier repeated tree stage missed it by 0.008 ns |
+| Clock power of the balance | open: the leaf buffers behind early leaves are placed without asking whether the spread needs them |
+| Known weaknesses | open: listed in Verification (Known weaknesses), among them the fill that sign-off's extraction leaves out, the partition's TopMetal2 margin, scan checked by shifting only, and netlist simulations without delays |
 
 Release 1.1
 -----------
 
 The release commit is 67e3fe6.
 `make release THREADS=8` ran on a fresh clone of it with an empty build folder in 8,590 s: `make signoff` (6,642 s), then the sign-off of both levels at the release bars, then the hand-off of 27 files for the partition and 20 for the top.
-The released layouts have the same checksums as those checked step by step on the same commit, so the extra-rule DRC and the stricter antenna check of that build hold for the released GDS.
-Commits after 67e3fe6 change records and documents, not the design, its constraints or its flow.
+It is rebuilt from its own commit, in a fresh clone checked out at 67e3fe6 with an empty build folder, by `make release THREADS=8`; the make files of later commits run the release differently.
+Release 1.0 is commit d7f9f1c, and its run took 8,373 s (run record Release 1.0); it is rebuilt the same way from its own commit.
 
-Release 1.0 is commit d7f9f1c, and its run took 8,373 s (run record Release 1.0).
-It is rebuilt from its own commit, in a fresh clone checked out at d7f9f1c with an empty build folder, by `make release THREADS=8`.
+Filled layout, commit 8a5034c
+-----------------------------
+
+The design commit is 8a5034c, and the commits after it change the list of open items, the check that stands in for them, records and documents, not the design, its constraints or its flow.
+`make release THREADS=8` ran on a fresh clone of it with an empty build folder (run record Release run of commit 8a5034c).
+The partition gave SIGNOFF PASS with its record renewed and at the release bars, the top's record run passed every check that it ran, the top's extra-rule DRC passed, and every own check passed.
+The top's release-bar run ended SIGNOFF FAIL on the density rules of the windows over the notch alone (AFil.g2 and M1Fil.h to M5Fil.h), with its 30 other checks passing, so the run built no hand-off; `make check-density-windows` passes on that run's report.
+The run took 7,560 s.
+Figures of the filled layout that differ from release 1.1:
+
+| Target | Limit | Release 1.1 | Commit 8a5034c |
+|---|---|---|---|
+| Global density, partition, lowest layer | Activ 35%, metals 35%, TopMetal 25% | none filled | Activ 37.81%, Metal2 35.82%, TopMetal2 25.14% |
+| Global density, top over its outline, lowest layer | same | none filled | Activ 36.93%, Metal2 35.51%, TopMetal1 38.59% |
+| Top setup and hold, sign-off (fill left out) | at least 0 | +1.033 and +0.061 ns | +1.132 and +0.062 ns |
+| Flat setup and hold, with the fill | at least +0.60 and +0.05 ns | +0.668 and +0.051 ns (no fill) | +0.654 and +0.060 ns |
+| Flat offset, slow and fast; spread | within 0.05 ns; at most 0.30 ns | +0.001, -0.033 ns; 0.240 ns | -0.020, -0.021 ns; 0.217 ns |
+| `aclk` against `clk`, slow and fast | within 0.05 ns | -0.004, -0.039 ns | +0.022, -0.034 ns |
+| Smallest flat hold at a port | at least 0.05 ns | +0.063 ns | +0.063 ns |
+| Idle and partial load | at most 15% and 40% | 10.1% and 21.6% | 10.3% and 21.5% (10.4% idle with the decap cells' leakage) |
+| Drop at 1.25 times full load | at most 2% | 1.181% and 1.292% | 1.133% and 1.252% |
+| Top's power and drop at sign-off | drop at most 1.0% | 147.36 mW, 0.85% | 146.25 mW, 0.81% |
+| Top's cell area | | 537,685 um2 | 537,282 um2 |
 
 Targets and results
 -------------------
@@ -130,17 +156,16 @@ The project also needs the sign-off command `signoff` (1.6d), the IHP SG13G2 kit
     make bench-verilator-all  # every testbench run
     make signoff-plane        # the partition's whole sign-off
     make signoff-top          # the top's whole sign-off, after the partition's
-    make signoff              # both levels rebuilt to GDS, both sign-off runs and the project's own checks
+    make signoff              # both levels rebuilt to GDS, both sign-off runs, the top's extra-rule DRC and the project's own checks
     make handoff              # build/handoff/btt_plane and btt_top with a manifest each, after make signoff
-    make release              # make signoff, both sign-off runs at the release bars, then the hand-off (about 2.4 hours at 8 threads)
+    make release              # make signoff with both levels also at the release bars, then the hand-off (about 2.1 hours at 8 threads)
 
-The project's own checks also run one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps` and `check-notch`.
-Each has a failing case that must fail: `check-floorplan-bad`, `check-clock-tree-bad`, `check-clock-tree-bad-top`, `check-clock-tree-bad-flat` (the balance and spread limits of the flat tree), `check-flat-timing-bad`, `hold-paths-bad`, `port-margins-bad`, `check-scan-bad`, `netlist-sim-bad`, `power-ratio-bad`, `ir-maps-bad` and `check-notch-bad`.
+The project's own checks also run one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps`, `check-notch`, and `check-density-windows`, which stands in for the top's density windows over the notch and reads the top's sign-off run.
+Each has a failing case that must fail: `check-floorplan-bad`, `check-clock-tree-bad`, `check-clock-tree-bad-top`, `check-clock-tree-bad-flat` (the balance and spread limits of the flat tree), `check-flat-timing-bad`, `hold-paths-bad`, `port-margins-bad`, `check-scan-bad`, `netlist-sim-bad`, `power-ratio-bad`, `ir-maps-bad`, `check-notch-bad` and `check-density-windows-bad`.
 `make hold-buffers` classes the top's hold buffers by the path that each one fixes.
 The integration notes' tables come from `make pin-table` and `make tap-table`, whose scripts fail on input they cannot place (`pin-table-bad`, `tap-table-bad`), and `handoff-bad` shows the manifest refusing an open or absent sign-off run.
-The top's DRC with the deck's extra rules, which a release run leaves out above 10,000 cells, runs on its own for over an hour:
-
-    signoff run signoff/btt_top_drc_extra.toml --only drc -j 4 --out build/signoff/btt_top_drc_extra
+The top's DRC with the deck's extra rules, which the top's configuration and a release run leave out above 10,000 cells, runs on its own for about an hour as `make signoff-top-extra`, beside the top's sign-off run in `make signoff`.
+Each level's fill is a stage of its flow (`flow/common/fill.py`, with the settings in `flow/plane/fill.json` and `flow/top/fill.json`), and `make runs/pictures/btt_top_fill_edge.png` draws the fill at a partition's edge.
 
 `make check-antenna` runs, for about 35 minutes, a stricter copy of the kit's antenna deck on the merged GDS of the top, in which a diffusion protects a gate only from the metal that joins it (run record Top antennas across the partitions' edges); `check-antenna-bad` is its failing case.
 
