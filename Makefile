@@ -208,12 +208,16 @@ signoff-top-extra: gds-top views-plane
 # comes first, since the top's runs trust the partition's GDS by it. The top's runs and the
 # own checks then run side by side, the own checks one after the other, on layouts that are
 # built beforehand. Every step runs even when an earlier one fails, and the summary lists each.
+# The gate at the end passes a top that is open only on items of signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
   check-scan netlist-sim power-ratio ir-maps check-notch
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
-TOP_STEP ?= signoff-top
+TOP_STEPS ?= signoff-top
 SIDE_STEPS ?= signoff-top-extra
 SIDE_CORES ?= 4
+TOP_CORES ?= $(SIGNOFF_CORES)
+GATE_RUNS ?= --plane $(PLANE_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json
+GATE = python3 scripts/release_gate.py --pending signoff/pending --steps $(SIGNOFF_SUMMARY) $(GATE_RUNS)
 
 # arguments: step, its log's name, make arguments
 define signoff_step
@@ -228,14 +232,13 @@ signoff:
 	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top > $(BUILD)/signoff_logs/layout.log 2>&1
 	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top >> $(BUILD)/signoff_logs/layout.log 2>&1
 	$(call signoff_step,signoff-plane,signoff-plane,SIGNOFF_FLAGS=--record)
-	{ $(call signoff_step,$(TOP_STEP),$(TOP_STEP),SIGNOFF_FLAGS=--record) & \
+	{ for step in $(TOP_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_FLAGS=--record SIGNOFF_CORES=$(TOP_CORES)) & done; \
 	  for step in $(SIDE_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_CORES=$(SIDE_CORES)) & done; \
 	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
 	  wait; }
 	$(call signoff_step,check-density-windows,check-density-windows,)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-*.log | tee -a $(SIGNOFF_SUMMARY) || true
-	! grep -q '^FAIL\|^SIGNOFF \(FAIL\|OPEN\|ERROR\)' $(SIGNOFF_SUMMARY)
-	test $$(grep -c '^SIGNOFF PASS' $(SIGNOFF_SUMMARY)) -ge 2
+	$(GATE) | tee $(BUILD)/signoff_gate.txt
 
 # The kit's density deck counts the notch as empty in the 800 um windows that straddle the
 # top's inner corner, so those rules stand in signoff/pending. Within the outline, by the
@@ -251,30 +254,41 @@ check-density-windows-bad:
 
 .PHONY: check-density-windows check-density-windows-bad
 
+# The gate passes cut-down reports whose failures are all listed, and fails the same with
+# one more failed item.
+release-gate-bad:
+	mkdir -p $(BUILD)
+	python3 scripts/release_gate.py --pending signoff/pending --plane-release tests/cases/release_gate_plane.json \
+	  --top tests/cases/release_gate_top.json --top-release tests/cases/release_gate_bars.json
+	python3 scripts/release_gate.py --pending signoff/pending --plane-release tests/cases/release_gate_plane.json \
+	  --top tests/cases/release_gate_top.json --top-release tests/cases/release_gate_bars_extra.json \
+	  > $(BUILD)/release_gate_bad.txt && { cat $(BUILD)/release_gate_bad.txt; echo "the gate passed an unlisted failure"; exit 1; } || true
+	grep '^FAIL' $(BUILD)/release_gate_bad.txt | diff - tests/cases/release_gate_bad.expected
+
+.PHONY: release-gate-bad
+
 # the partition at the release bars
 signoff-plane-release: gds-plane views-plane
 	signoff run signoff/btt_plane.toml --out $(BUILD)/signoff/release/btt_plane -j $(SIGNOFF_CORES) --release
 
-# The top's record from every check but DRC and LVS, whose figures stand, then the top at the
-# release bars, which compares with it. The top's density rules take over an hour, so its
-# DRC runs once, in the release-bar run.
-TOP_RECORD_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
+# The top at the release bars, beside its own sign-off run, so that its DRC and density
+# rules run twice, once in each. A failure here is judged by the gate from the run's report.
+TOP_RELEASE_SIGNOFF := $(BUILD)/signoff/release/btt_top
 
-signoff-top-release: gds-top views-plane
+signoff-top-bars: gds-top views-plane
 	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
-	signoff run signoff/btt_top.toml --out $(TOP_SIGNOFF) -j $(SIGNOFF_CORES) --record --only $(TOP_RECORD_CHECKS)
-	signoff run signoff/btt_top.toml --out $(BUILD)/signoff/release/btt_top -j $(SIGNOFF_CORES) --release
+	signoff run signoff/btt_top.toml --out $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_CORES) --release
 
-# A release: the whole sign-off, in which the top's record run and its release-bar run take
-# the place of its sign-off run and the partition runs at the release bars beside them, then
-# the hand-off of what the release runs passed.
-RELEASE_SIGNOFF := PLANE_SIGNOFF=$(BUILD)/signoff/release/btt_plane TOP_SIGNOFF=$(BUILD)/signoff/release/btt_top
-
-.PHONY: release signoff-top-release
+# A release: the whole sign-off, with the top's release-bar run and the partition's beside
+# the top's sign-off run, the gate on all three, then the hand-off.
+.PHONY: release signoff-top-bars
 release:
-	$(MAKE) --no-print-directory signoff TOP_STEP=signoff-top-release SIDE_STEPS="signoff-top-extra signoff-plane-release" \
-	  DENSITY_REPORT=$(BUILD)/signoff/release/btt_top/drc/density.lyrdb
-	$(MAKE) --no-print-directory handoff $(RELEASE_SIGNOFF)
+	$(MAKE) --no-print-directory signoff TOP_STEPS="signoff-top signoff-top-bars" TOP_CORES=6 \
+	  SIDE_STEPS="signoff-top-extra signoff-plane-release" \
+	  GATE_RUNS="--plane-release $(BUILD)/signoff/release/btt_plane/report.json --top $(TOP_SIGNOFF)/report.json \
+	  --top-release $(TOP_RELEASE_SIGNOFF)/report.json --judged signoff-top-bars"
+	$(MAKE) --no-print-directory handoff PLANE_SIGNOFF=$(BUILD)/signoff/release/btt_plane \
+	  TOP_RELEASE_REPORT=$(TOP_RELEASE_SIGNOFF)/report.json
 
 equivalence-plane: $(PLANE)/5_place.odb
 	$(call equivalence,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE)/5_place.v,$(PLANE_LIBS))

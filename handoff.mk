@@ -76,7 +76,9 @@ $(HANDOFF)/btt_top/btt_top_%.sdc: constraints/btt_top/%.sdc constraints/btt_top/
 	mkdir -p $(@D)
 	$(call layout_stage,$(HANDOFF),$<,flow/common/mode_sdc.tcl,sdc_btt_top_$*)
 
-# Both manifests are written before the verdict, so that each says what is missing.
+# Both manifests are written before the verdict, so that each says what is missing. The
+# top may be handed off from a run that is open only on items of signoff/pending, and its
+# manifest then says that it is not signed off.
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --power $(POWER)/power_ratio.log --drop $(POWER)/ir_top.log
 
 handoff: $(foreach entry,$(HANDOFF_PLANE) $(HANDOFF_PLANE_SDC),$(HANDOFF)/btt_plane/$(word 1,$(subst :, ,$(entry)))) \
@@ -85,11 +87,13 @@ handoff: $(foreach entry,$(HANDOFF_PLANE) $(HANDOFF_PLANE_SDC),$(HANDOFF)/btt_pl
 	$(HANDOFF_MANIFEST) --level btt_plane --folder $(HANDOFF)/btt_plane --report $(PLANE_SIGNOFF)/report.json \
 	  --reader $(TOP_SIGNOFF)/report.json $(HANDOFF_PLANE) $(HANDOFF_PLANE_SDC) || status=1; \
 	$(HANDOFF_MANIFEST) --level btt_top --folder $(HANDOFF)/btt_top --report $(TOP_SIGNOFF)/report.json \
+	  --pending signoff/pending $(if $(TOP_RELEASE_REPORT),--release-report $(TOP_RELEASE_REPORT)) \
 	  $(HANDOFF_TOP) $(HANDOFF_TOP_SDC) || status=1; \
 	exit $$status
 
 # A sign-off run that is open, an input changed since it, a missing file and missing
-# check logs must each fail the hand-off, and so must a level without a sign-off run.
+# check logs must each fail the hand-off, and so must a level without a sign-off run and
+# a top whose release-bar run fails on an item that the pending list does not hold.
 handoff-bad:
 	rm -rf $(HANDOFF)_bad
 	mkdir -p $(HANDOFF)_bad
@@ -99,4 +103,9 @@ handoff-bad:
 	python3 scripts/handoff_manifest.py --level btt_top --folder $(HANDOFF)_bad/btt_top --report tests/cases/handoff_no_report.json \
 	  --power tests/cases/handoff_no_power.log --drop tests/cases/handoff_no_drop.log btt_top.gds:gds-top:$(TOP)/6_final.gds \
 	  > $(HANDOFF)_bad/absent.log && { cat $(HANDOFF)_bad/absent.log; echo "the hand-off passed without a sign-off run"; exit 1; } || true
-	diff <(grep -h '^FAIL ' $(HANDOFF)_bad/open.log $(HANDOFF)_bad/absent.log | LC_ALL=C sort) tests/cases/handoff_bad.expected
+	python3 scripts/handoff_manifest.py --level btt_top --folder $(HANDOFF)_bad/btt_top_open --report tests/cases/release_gate_top.json \
+	  --pending signoff/pending --release-report tests/cases/release_gate_bars_extra.json \
+	  --power tests/cases/handoff_no_power.log --drop tests/cases/handoff_no_drop.log btt_top.gds:gds-top:$(TOP)/6_final.gds \
+	  > $(HANDOFF)_bad/unlisted.log && { cat $(HANDOFF)_bad/unlisted.log; echo "the hand-off passed an unlisted failure"; exit 1; } || true
+	diff <(grep -h '^FAIL ' $(HANDOFF)_bad/open.log $(HANDOFF)_bad/absent.log $(HANDOFF)_bad/unlisted.log | LC_ALL=C sort) \
+	  tests/cases/handoff_bad.expected

@@ -6,6 +6,8 @@ import re
 import subprocess
 import sys
 
+from release_gate import failed_items_text, read_pending, unlisted_failures
+
 
 def sha256(path):
     digest = hashlib.sha256()
@@ -61,6 +63,8 @@ def main():
     parser.add_argument('--level', required=True)
     parser.add_argument('--folder', required=True)
     parser.add_argument('--report', required=True, help="the level's own sign-off report")
+    parser.add_argument('--pending', help='pending list under which an open run may still be handed off')
+    parser.add_argument('--release-report', help="the level's run at the release bars, judged by the pending list")
     parser.add_argument('--reader', action='append', default=[], help='another sign-off report that reads some of these files')
     parser.add_argument('--power', required=True, help='log of the power ratios')
     parser.add_argument('--drop', required=True, help='log of the static drop at the top')
@@ -76,6 +80,13 @@ def main():
         faults.append(f'git describe failed: {error}')
 
     # sign-off runs and the files that they read
+    pending_rows = None
+    if args.pending:
+        try:
+            pending_rows = read_pending(args.pending)
+        except (OSError, ValueError) as error:
+            faults.append(f'pending list: {error}')
+    open_items = None
     report = read_report(args.report, faults)
     verdict = 'absent'
     inputs_note = 'none, since there is no sign-off run'
@@ -84,8 +95,13 @@ def main():
         verdict = verdict_line(report)
         if report.get('name') != args.level:
             faults.append(f'{args.report} is the sign-off run of {report.get("name")}, not of {args.level}')
-        if report.get('verdict') != 'PASS':
+        if report.get('verdict') == 'OPEN' and pending_rows is not None:
+            faults.extend(unlisted_failures(report, pending_rows, 'sign-off run'))
+            open_items = failed_items_text(report)
+        elif report.get('verdict') != 'PASS':
             faults.append(f'sign-off verdict is {report.get("verdict")}, not PASS')
+        if report.get('not_run'):
+            faults.append(f'sign-off run left checks out: {", ".join(map(str, report["not_run"]))}')
         inputs = report.get('inputs', {})
         if not inputs:
             faults.append(f'{args.report} lists no input files')
@@ -100,6 +116,23 @@ def main():
             else:
                 checked.setdefault(path, []).append(f'signoff {args.level}')
         inputs_note = f'{len(inputs)} files, {changed} changed since the run'
+
+    release_verdict = None
+    if args.release_report:
+        bars = read_report(args.release_report, faults)
+        if bars is not None:
+            release_verdict = verdict_line(bars)
+            if bars.get('name') != args.level or not bars.get('release'):
+                faults.append(f'{args.release_report} is no run of {args.level} at the release bars')
+            if bars.get('not_run'):
+                faults.append(f'release-bar run left checks out: {", ".join(map(str, bars["not_run"]))}')
+            if bars.get('verdict') != 'PASS':
+                if pending_rows is None:
+                    faults.append(f'release-bar verdict is {bars.get("verdict")}, not PASS')
+                else:
+                    faults.extend(unlisted_failures(bars, pending_rows, 'release-bar run'))
+            if bars.get('inputs') != (report or {}).get('inputs'):
+                faults.append(f'{args.release_report} and {args.report} read different files')
 
     # A missing reader only leaves its name out, since its own hand-off fails on it.
     for path in args.reader:
@@ -142,7 +175,12 @@ def main():
         for name in sorted(set(os.listdir(args.folder)) - listed):
             faults.append(f'{name} is in the folder but not in the manifest')
 
-    status = 'signed off' if not faults else 'NOT a signed-off build, see the faults at the end'
+    if faults:
+        status = 'NOT a signed-off build, see the faults at the end'
+    elif open_items is not None:
+        status = f'NOT signed off: built from an open sign-off run, open items {open_items} (pending list {args.pending})'
+    else:
+        status = 'signed off'
     lines = [
         f'{args.level} hand-off',
         f'status            {status}',
@@ -150,6 +188,7 @@ def main():
         f'sign-off run      {args.report}',
         f'sign-off verdict  {verdict}',
         f'sign-off inputs   {inputs_note}',
+        *([f'release bars      {args.release_report}', f'release verdict   {release_verdict}'] if args.release_report else []),
         f'power ratios      {args.power}',
         *(f'                  {line}' for line in power),
         f'static drop       {args.drop}',
