@@ -387,7 +387,9 @@ Metal fill lies in the block's DEF (FILLS) as well as in its GDS, and Activ fill
 
 The densities of the filled block over its outline come from the sign-off runs of commit 8a5034c, and every global minimum is met.
 The kit's deck flags 8 to 13 windows of 800 um a layer at the top, all over the notch, because it counts the notch as empty.
-Within the outline the lowest of them holds 29.2% (Metal2), and with the block as it is the neighbour's block must bring at most 22.9% of Activ and 24.2% of any metal in the notch's part of those windows for them to meet 25% on the chip.
+Within the outline the lowest of them holds 29.2% (Metal2).
+For every window to meet 25% on the chip, the notch's part of the worst window needs at least 24.2% of Metal2 from the neighbour's block, 21.1% to 23.7% of the other metals and 22.9% of Activ, against the 25% that the kit's rule asks of any window.
+Where the notch's part of each such window holds 25% of Activ and of each of Metal1 to Metal5, every window meets its minimum.
 
 .. list-table::
    :header-rows: 1

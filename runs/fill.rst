@@ -97,7 +97,7 @@ For each flagged window the deck's report also gives the density within the outl
      - Windows flagged
      - Lowest over the whole window
      - Lowest within the outline
-     - Most the notch's part must bring
+     - Least the notch's part needs
    * - AFil.g2 (Activ)
      - 12
      - 5.7%
@@ -129,7 +129,7 @@ For each flagged window the deck's report also gives the density within the outl
      - 43.4%
      - 21.1%
 
-The last column is the density that the neighbour's block must bring in the notch's part of the worst window for the window to meet 25%, with the block as it is.
+The last column is the density that the neighbour's block needs in the notch's part of the worst window for that window to meet 25%, with the block as it is, against the 25% that the rule asks of any window of its own (``make check-density-windows`` prints it for each rule).
 Three ways were tried: no boundary shape, where the deck measures the bounding box and every global minimum fails with the notch counted; the L outline as the boundary, where the global figures pass and only these windows fail; and the arithmetic bound, by which the window from (2000, 1200) to (2800, 2000) um, with 100,096 um2 inside the outline, reaches at most 15.6% even if the outline were covered whole.
 The two rules stand in ``signoff/pending`` with reasons that start with ``tool:``, and ``make check-density-windows`` stands in for them: it reads the deck's report in the top's sign-off run and fails unless every flagged window meets its minimum within the outline (``check-density-windows-bad`` is its failing case).
 

@@ -20,6 +20,7 @@ if root.find("categories") is None or root.find("items") is None:
     sys.exit(1)
 
 worst = {}
+needs = {}
 misses = []
 for item in root.iterfind("items/item"):
     rule = item.findtext("category", "").strip("'")
@@ -33,12 +34,24 @@ for item in root.iterfind("items/item"):
             print(f"FAIL density_windows: a {rule} marker has no {field}")
             sys.exit(1)
         figures[field] = float(found[1])
-    window = re.search(r"window_bbox_um\s*:\s*(\([^)]*\) - \([^)]*\))", text)
-    place = window[1] if window else "an unnamed window"
+    window = re.search(r"window_bbox_um\s*:\s*(\(([-\d.]+),([-\d.]+)\) - \(([-\d.]+),([-\d.]+)\))", text)
+    if not window:
+        print(f"FAIL density_windows: a {rule} marker has no window_bbox_um")
+        sys.exit(1)
+    place = window[1]
+    x1, y1, x2, y2 = (float(window[index]) for index in range(2, 6))
+    whole = (x2 - x1) * (y2 - y1)
     ratio = 100 * figures["layer_area_um2"] / figures["window_area_um2"]
     if abs(ratio - figures["ratio_percent"]) > 0.01:
         print(f"FAIL density_windows: {rule} at {place} gives {figures['ratio_percent']}%, its areas {ratio:.3f}%")
         sys.exit(1)
+    # density that the part of the window outside the outline needs for the whole to meet the minimum
+    if whole - figures["window_area_um2"] <= 0:
+        print(f"FAIL density_windows: {rule} at {place} lies within the outline")
+        sys.exit(1)
+    need = 100 * (figures["limit_percent"] / 100 * whole - figures["layer_area_um2"]) / (whole - figures["window_area_um2"])
+    if rule not in needs or need > needs[rule][0]:
+        needs[rule] = (need, place, whole - figures["window_area_um2"])
     if rule not in worst or ratio < worst[rule][0]:
         worst[rule] = (ratio, place, figures["window_area_um2"], figures["limit_percent"])
     if ratio < figures["limit_percent"]:
@@ -46,6 +59,8 @@ for item in root.iterfind("items/item"):
 
 for rule, (ratio, place, area, limit) in sorted(worst.items()):
     print(f"{rule}: worst flagged window {place}, {ratio:.2f}% over its {area:.0f} um2 within the outline, minimum {limit}%")
+for rule, (need, place, area) in sorted(needs.items()):
+    print(f"{rule}: the neighbour's {area:.0f} um2 of window {place} need at least {need:.1f}% for the window to meet its minimum")
 if not worst:
     print("no window markers in the report")
 for miss in misses:
