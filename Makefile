@@ -999,3 +999,4 @@ tap-table-bad: $(TOP)/6_final.odb
 	  tests/cases/taps_wrong_run.expected
 
 include handoff.mk
+include fill_extraction.mk
