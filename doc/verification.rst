@@ -245,6 +245,6 @@ Known weaknesses
 - Flat timing reads the partition's worst setup about 0.1 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules without fill and counts the fill, which sign-off's leaves out. Which of the two is nearer silicon was not checked (run records Plane partition, flat setup slack against sign-off, and Fill of both levels).
 - Port budgets count from the register at the mean clock arrival of the level's registers, and flat the mean of ``clk`` includes the partitions' registers, which the top's repair does not see. On the balanced layouts of release 1.1 the two references lie within 0.018 ns of each other, so every ``clk`` port keeps within 0.020 ns of its margin at the top alone, and the smallest flat hold of any port is +0.063 ns on ``s_axi_araddr`` (run record Top, port margins alone and flat). The margin rests on the balance, and a layout that misses the balance limit by far would shift it again.
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
-- Sign-off's extraction leaves the fill out, so sign-off's timing is that of the layout without fill. Flat timing, the flat tree's limits and the port margins read the flow's extraction, which counts the fill and finds 6.1% more capacitance in the partition and 3.0% more at the top than before fill; they pass on it (run record Fill of both levels). How that extraction models the fill was not determined.
+- Sign-off's extraction leaves the fill out, so sign-off's timing is that of the layout without fill. Flat timing, the flat tree's limits and the port margins read the flow's extraction, which adds the fill as capacitance to ground only, at about 35 to 46% of what grounded shapes of the same size add (run record Fill in the flow's extraction). No field solver gave the floating value, and the argument that a wide floating tile adds nearly what a grounded one does puts the truth nearer the grounded figures, so the flat setup of +0.654 ns most likely lies above it; with every fill shape as a grounded conductor, which bounds the fill's capacitance from above, the same path gives +0.636 ns. The fill also moves every clock arrival, by up to 20 ps at the slow corner and 8.6 ps at the fast one, so the layout without fill does not bound hold; flat hold reads +0.051, +0.060 and +0.064 ns without fill, as extracted and with grounded fill. Neither bound is proven, since slack does not follow capacitance where the clock arrivals move too.
 - Every global density minimum is met at both levels, and no window of the partition misses. At the top, 8 to 13 windows of 800 um a layer over the notch miss 25% in the kit's deck, which counts the notch as empty. They stand in ``signoff/pending``, and ``make check-density-windows`` holds each to its minimum within the outline by the deck's own figures, which no run of the kit's deck on the whole chip has confirmed (run record Fill of both levels).
 - TopMetal2 in the partition stands at 25.14% against 25%, and the partition's TopMetal2 rows fit only the top's present strap phases. A change of the top's floorplan or strap pitch must keep those phases (plan, Fill).

@@ -159,7 +159,7 @@ Sign-off was run once more on each level's routed layout just before the fill st
      - 209.992 and 366.849 pF
 
 Sign-off's setup and hold slack did not move either: +0.750 and +0.047 ns in the partition, +1.132 and +0.062 ns at the top, before and after.
-The flow's own extraction counts the fill, and the flat timing, the flat clock-tree check and the port margins read that extraction on both levels (the partition's views and the top's ``6_final_routed`` files), so the project's own checks see the fill.
+The flow's own extraction counts part of the fill, and the flat timing, the flat clock-tree check and the port margins read that extraction on both levels (the partition's views and the top's ``6_final_routed`` files), so the project's own checks see that part: fill on a wire's own layer, taken as ground, and none above or below it (run record Fill in the flow's extraction).
 
 Capacitance of named nets in the flow's extraction, before the fill stage (``6_5_finish_routed``) and after it (``6_final_routed``), as extracted, before each corner's scale:
 
@@ -201,6 +201,8 @@ Capacitance of named nets in the flow's extraction, before the fill stage (``6_5
      - 377.13 pF
      - 388.55 pF
      - +3.0%
+
+Of the rise over all nets, 1.39 pF in the partition and 0.98 pF at the top come from the decap cells' own Metal1, not from the fill (run record Fill in the flow's extraction).
 
 Clock nets and nets under 1 ns of setup slack are guarded (plan, Fill), and the guard is what holds the margins.
 The first fill, with 0.6 um to every wire and no guard, took the partition's worst path in the flow's extraction from +0.666 ns to +0.532 ns and its clock insertion up by 36 ps.

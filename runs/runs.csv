@@ -43,3 +43,6 @@ fill_flat,btt_top,flat timing and flat clock-tree limits with the fill in the fl
 release_run_8a5034c,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; density checked on the filled layout,0.750,0,0.047,sign-off,0,0,not recorded,Release run of commit 8a5034c
 release_run_8a5034c,btt_top,release-bar sign-off (FAIL: density windows over the notch only; 30 other checks passed); every own check passed,1.132,0,0.062,sign-off,0,61 density window markers,537282,Release run of commit 8a5034c
 release_run_8a5034c_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release run of commit 8a5034c
+fill_extraction_unfilled,btt_top,flat timing func on the flow's extraction before the fill stage (make fill-extraction),0.668,0,0.051,flat timing,0,not run,not recorded,Fill in the flow's extraction
+fill_extraction_filled,btt_top,flat timing func on the flow's extraction of the filled layout (make fill-extraction),0.654,0,0.060,flat timing,0,not run,not recorded,Fill in the flow's extraction
+fill_extraction_grounded,btt_top,flat timing func with every fill shape extracted as ground (make fill-extraction),0.636,0,0.064,flat timing,0,not run,not recorded,Fill in the flow's extraction
