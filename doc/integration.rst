@@ -372,8 +372,8 @@ Fill and density
 Release 1.1, the signed-off hand-off, carries no fill.
 The kit's density deck finds it below the minimum on Activ and on every metal, and above no maximum, so with that release the chip's fill must reach into the outline on Activ and every metal from Metal1 to TopMetal2, to the kit's global minimums and to 25% in any 800 um window (run record Top, density without fill).
 
-The layout of commit 8a5034c fills its outline at both levels (plan, Fill) and is the one that the rest of this section describes.
-Its partition is signed off with the kit's density rules, and its top meets every density rule but the windows over the notch, which stand open (run record Fill of both levels), so it is not yet a release.
+Release 1.2 fills its outline at both levels (plan, Fill) and is the one that the rest of this section describes.
+Its partition is signed off with the kit's density rules, and its top meets every density rule but the windows over the notch, which stand open, so its top is not signed off (run records Fill of both levels and Release 1.2).
 Inside its L outline the block holds fill on Metal1 to Metal5, TopMetal1 and TopMetal2 (datatype 22) and Activ fill (1/22), and decap cells in place of part of its filler cells.
 The top's GDS carries the outline as a prBoundary shape (189/0), which the kit's density deck takes as the area of the design.
 GatPoly meets its minimum without fill and is not filled.
@@ -385,7 +385,7 @@ The block draws nothing in the notch beyond the sample pins that touch its edges
 The block's fill keeps 3 um from its pins, so the chip's wires can land on them.
 Metal fill lies in the block's DEF (FILLS) as well as in its GDS, and Activ fill only in the GDS.
 
-The densities of the filled block over its outline come from the sign-off runs of commit 8a5034c, and every global minimum is met.
+The densities of the filled block over its outline come from the sign-off runs of release 1.2, and every global minimum is met.
 The kit's deck flags 8 to 13 windows of 800 um a layer at the top, all over the notch, because it counts the notch as empty.
 Within the outline the lowest of them holds 29.2% (Metal2).
 For every window to meet 25% on the chip, the notch's part of the worst window needs at least 24.2% of Metal2 from the neighbour's block, 21.1% to 23.7% of the other metals and 22.9% of Activ, against the 25% that the kit's rule asks of any window.
@@ -440,8 +440,22 @@ Delivered views
 
 ``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), and the drop maps per rail with their worst figures.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
-``make release`` runs ``make signoff``, then both levels' sign-off at the release bars, then the hand-off of what the release runs passed.
-Release 1.1 is the hand-off of commit 67e3fe6, built by one such run from an empty build folder (run record Release 1.1); release 1.0 was that of commit d7f9f1c.
+The top may also be handed off from a sign-off run that is open only on items that ``signoff/pending`` lists, and its manifest then says that it is not signed off and names those items.
+``make release`` runs ``make signoff`` with the top's release-bar run and the partition's beside the top's sign-off run, then a gate, then the hand-off.
+The gate reads each run's ``report.json`` and passes when the partition gives SIGNOFF PASS at the release bars, the top gives SIGNOFF PASS or OPEN, the top's release-bar run fails only on listed items, both top runs read the same files, and every other step passed.
+Release 1.2 is the hand-off of commit cbeb9f8, the first from the filled layouts, with the top open on the density windows over the notch (run record Release 1.2).
+Release 1.1 is that of commit 67e3fe6, built from an empty build folder and signed off at both levels (run record Release 1.1); release 1.0 was that of commit d7f9f1c.
+
+Every view of release 1.2 comes from the filled layouts.
+The GDS holds the metal and Activ fill, the decap and filler cells and, at the top, the L outline as a prBoundary shape, and the top's LEF gives the L on the OVERLAP layer.
+The gate netlists leave out the filler and decap cells, because those join only the supply nets: the partition holds 33,958 decap and 52,935 filler cells, and the top 12,675 and 26,954.
+They stand in the GDS, and sign-off's LVS compared the GDS with the routed database, which holds them, so a chip-level LVS that starts from these netlists must take them as physical-only cells.
+The power reports come from the same netlists and leave out the decap cells' leakage, 0.110 mW for the top with its four partitions at the typical corner (run record Power).
+
+The SPEF files come from the flow's own extraction of the filled routed database, read once with the kit's extraction rules and scaled by 1.12 for the slow corner and 0.88 for the fast one.
+That extraction counts fill on a wire's own layer and on the layers above and below it, as capacitance to ground only and at about 35 to 46% of what grounded shapes of the same size add (run record Fill in the flow's extraction).
+The files therefore hold more capacitance than the layout without fill and most likely less than the floating fill of the silicon, and an extraction of the GDS at the chip should replace them.
+Sign-off's extraction, from which its timing came, leaves the fill out.
 The partition's views are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.

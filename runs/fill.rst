@@ -280,9 +280,10 @@ The density deck ran inside the sign-off runs' DRC, beside the kit's other decks
      - 4,295 s, main rules, at 4 threads
 
 At the top the density deck takes most of the DRC's time, so a release now renews the top's record in a run without DRC and LVS and runs the top's DRC once, in its release-bar run, beside the partition's release-bar run and the project's own checks (run record Release run of commit 8a5034c).
+Since the top's sign-off verdict must now come from a run with DRC, where the window rules stand open, release 1.2 runs the top's sign-off run and its release-bar run side by side, each with the density deck (run record Release 1.2).
 
 Not checked
 -----------
 
 The fill is checked by the kit's decks and by LVS, which joins each fill shape that touches a wire to that wire and found no short.
-How the flow's extraction models the fill (grounded or floating) was not determined; its figures above are the only measure of the fill's capacitance used here.
+The flow's extraction adds the fill as capacitance to ground only, at about 35 to 46% of what grounded shapes of the same size add, and no field solver gave the floating value (run record Fill in the flow's extraction).
