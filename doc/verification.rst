@@ -180,7 +180,7 @@ It fails on negative slack, an unconstrained endpoint or a constraint that match
      - +0.051
 
 These figures come from ``make check-flat-timing`` on the layouts of release 1.1 (commit 67e3fe6).
-On the filled layouts of commit 8a5034c, with the fill in the flow's extraction, the same target gives setup +0.654 ns and hold +0.060 ns (run record Fill of both levels).
+On the filled layouts of release 1.2, with the fill in the flow's extraction, the same target gives setup +0.654 ns and hold +0.060 ns (run record Release 1.2).
 The worst setup path lies in the partition, 0.082 ns below its own sign-off (+0.750 ns), because the router's extraction that flat timing reads finds about 3.6% more capacitance than sign-off's.
 Before sign-off read the kit's cell Liberty and the flow the kit's via resistance, the gap was 0.129 ns (run record Plane partition, flat setup slack against sign-off).
 Hold inside the partition is +0.051 ns flat against +0.047 ns at its sign-off.
@@ -246,5 +246,6 @@ Known weaknesses
 - Port budgets count from the register at the mean clock arrival of the level's registers, and flat the mean of ``clk`` includes the partitions' registers, which the top's repair does not see. On the balanced layouts of release 1.1 the two references lie within 0.018 ns of each other, so every ``clk`` port keeps within 0.020 ns of its margin at the top alone, and the smallest flat hold of any port is +0.063 ns on ``s_axi_araddr`` (run record Top, port margins alone and flat). The margin rests on the balance, and a layout that misses the balance limit by far would shift it again.
 - The activity runs for power start the design from a random state in two states, so an effect that only an unknown value would show is not seen there; the reset check covers the control outputs in four states.
 - Sign-off's extraction leaves the fill out, so sign-off's timing is that of the layout without fill. Flat timing, the flat tree's limits and the port margins read the flow's extraction, which adds the fill as capacitance to ground only, at about 35 to 46% of what grounded shapes of the same size add (run record Fill in the flow's extraction). No field solver gave the floating value, and the argument that a wide floating tile adds nearly what a grounded one does puts the truth nearer the grounded figures, so the flat setup of +0.654 ns most likely lies above it; with every fill shape as a grounded conductor, which bounds the fill's capacitance from above, the same path gives +0.636 ns. The fill also moves every clock arrival, by up to 20 ps at the slow corner and 8.6 ps at the fast one, so the layout without fill does not bound hold; flat hold reads +0.051, +0.060 and +0.064 ns without fill, as extracted and with grounded fill. Neither bound is proven, since slack does not follow capacitance where the clock arrivals move too.
-- Every global density minimum is met at both levels, and no window of the partition misses. At the top, 8 to 13 windows of 800 um a layer over the notch miss 25% in the kit's deck, which counts the notch as empty. They stand in ``signoff/pending``, and ``make check-density-windows`` holds each to its minimum within the outline by the deck's own figures, which no run of the kit's deck on the whole chip has confirmed (run record Fill of both levels).
+- Every global density minimum is met at both levels, and no window of the partition misses. At the top, in the release run of release 1.2, the kit's deck flags 61 windows of 800 um, all over the notch, which it counts as empty: 12 on Activ (rule AFil.g2) and 8, 13, 12, 8 and 8 on Metal1 to Metal5 (rules M1Fil.h to M5Fil.h). They stand in ``signoff/pending``, so the top's sign-off is SIGNOFF OPEN and not signed off. ``make check-density-windows`` holds each flagged window to its minimum within the outline by the deck's own figures, where the lowest are 29.25% on Metal2 and 35.90% on Activ, and gives what the neighbour's part of the worst window needs: at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, against the 25% of the rule. No run of the kit's deck on a whole chip with the neighbour's block in the notch has confirmed those figures, and the check reads the deck's own report, so it can be no more right than that report (run records Fill of both levels and Release 1.2).
+- The top's sign-off and release-bar runs use the deck's main rules, since the top's configuration leaves the extra rules out; they run on the same GDS in a run of their own (``make signoff-top-extra``), whose verdict the top's sign-off verdict does not include.
 - TopMetal2 in the partition stands at 25.14% against 25%, and the partition's TopMetal2 rows fit only the top's present strap phases. A change of the top's floorplan or strap pitch must keep those phases (plan, Fill).

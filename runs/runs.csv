@@ -46,3 +46,7 @@ release_run_8a5034c_flat,btt_top,flat timing and flat clock-tree limits with the
 fill_extraction_unfilled,btt_top,flat timing func on the flow's extraction before the fill stage (make fill-extraction),0.668,0,0.051,flat timing,0,not run,not recorded,Fill in the flow's extraction
 fill_extraction_filled,btt_top,flat timing func on the flow's extraction of the filled layout (make fill-extraction),0.654,0,0.060,flat timing,0,not run,not recorded,Fill in the flow's extraction
 fill_extraction_grounded,btt_top,flat timing func with every fill shape extracted as ground (make fill-extraction),0.636,0,0.064,flat timing,0,not run,not recorded,Fill in the flow's extraction
+release_1_2,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; density checked on the filled layout,0.750,0,0.047,sign-off,0,0,not recorded,Release 1.2
+release_1_2,btt_top,sign-off SIGNOFF OPEN and release bars SIGNOFF FAIL on the listed density windows over the notch alone; every own check passed,1.132,0,0.062,sign-off,0,61 density window markers (listed in signoff/pending),537282,Release 1.2
+release_1_2_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release 1.2
+btt_top_antenna_strict_1_2,btt_top,antenna check with diffusions joined per metal on release 1.2's GDS (PASS),not run,not run,not run,not run,not run,0,not recorded,Release 1.2
