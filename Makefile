@@ -207,7 +207,8 @@ signoff-top-extra: gds-top views-plane
 # record renewed, the top's extra rules, and the project's own checks. The partition's run
 # comes first, since the top's runs trust the partition's GDS by it. The top's runs and the
 # own checks then run side by side, the own checks one after the other, on layouts that are
-# built beforehand. Every step runs even when an earlier one fails, and the summary lists each.
+# built beforehand. The density-window and current-density checks read the sign-off runs, so
+# they come last. Every step runs even when an earlier one fails, and the summary lists each.
 # The gate at the end passes a top that is open only on items of signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
   check-scan netlist-sim power-ratio ir-maps check-notch
@@ -237,6 +238,7 @@ signoff:
 	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
 	  wait; }
 	$(call signoff_step,check-density-windows,check-density-windows,)
+	$(call signoff_step,check-em,check-em,)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-*.log | tee -a $(SIGNOFF_SUMMARY) || true
 	$(GATE) | tee $(BUILD)/signoff_gate.txt
 
@@ -914,15 +916,92 @@ IR_LEVEL=top IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(TOP_MEMORIES)" IR_BLOC
 grep -E '^(top|VDD|VSS|FAIL|static) ' $(1)/ir_top.log || tail -20 $(1)/ir_top.log
 endef
 
-ir-maps: $(POWER)/power_ratio.log scripts/ir_maps.tcl
+# The analysis also writes each rail's wire currents and supply geometry for check-em. Its
+# logs stay when the drop fails, and ir-maps gives the verdict.
+IR_SCRIPTS := scripts/ir_maps.tcl scripts/em_geometry.tcl
+
+$(POWER)/ir_top.log: $(POWER)/power_ratio.log $(IR_SCRIPTS)
 	$(call ir_levels,$(POWER),1.25)
-	grep -q '^static drop passes' $(POWER)/ir_top.log
+
+ir-maps: $(POWER)/ir_top.log
+	grep -hE '^(plane|partition|top|VDD|VSS|FAIL|static) ' $(POWER)/ir_plane.log $<
+	grep -q '^static drop passes' $<
 
 # 40 times full-load power must break the limit on both rails
-ir-maps-bad: $(POWER)/power_ratio.log scripts/ir_maps.tcl
+ir-maps-bad: $(POWER)/power_ratio.log $(IR_SCRIPTS)
 	$(call ir_levels,$(POWER)/bad,40)
 	! grep -q '^static drop passes' $(POWER)/bad/ir_top.log
 	diff <(grep -o '^FAIL .*' $(POWER)/bad/ir_top.log | sort -u) tests/cases/ir_scale_high.expected
+
+.PHONY: check-em check-em-grid check-em-signal check-em-bad check-em-cases
+
+# Current density against the kit's limits. The supply grids come from the drop analysis of
+# ir-maps at 1.25 times full load; the signal nets from the sign-off runs' extraction,
+# which must exist.
+EM := $(BUILD)/em
+
+check-em: check-em-grid check-em-signal
+
+check-em-grid: $(POWER)/ir_top.log scripts/em_grid.py
+	mkdir -p $(EM)
+	status=0; for level in plane top; do \
+	  python3 scripts/em_grid.py $$level $(POWER) | tee $(EM)/grid_$$level.txt || status=1; \
+	done; exit $$status
+
+# Each signal net's switched capacitance comes from the sign-off run's extraction at the slow
+# corner, which has the most, and its activity from the full-load window.
+EM_SPEF := parasitics/slow_1p08V_125C.spef
+EM_SIGNAL = python3 scripts/em_signal.py --lef $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+EM_TABLE = EM_SCOPE=$(POWER_SCOPE) EM_VCD=$(POWER)/full.vcd EM_PARTITIONS=$(POWER)/partition_power.txt \
+  EM_SCAN_PORT=scan_en nice sta -no_splash -exit scripts/em_signal.tcl
+EM_TABLES = $(EM)/signal_plane.table $(PLANE)/6_final.def $(EM)/signal_top.table $(TOP)/6_final.def
+
+check-em-signal: gds-plane gds-top views-plane $(POWER)/power_ratio.log scripts/em_signal.tcl scripts/em_signal.py
+	mkdir -p $(EM)
+	for run in $(PLANE_SIGNOFF) $(TOP_SIGNOFF); do \
+	  test -f $$run/$(EM_SPEF) || { echo "no sign-off extraction in $$run"; exit 1; }; \
+	done
+	EM_LEVEL=plane EM_DESIGN=btt_plane EM_MEMORIES="$(PLANE_MEMORIES)" EM_BLOCK_LIBS= EM_NETLIST=$(PLANE)/6_final.v \
+	  EM_SDC=$(PLANE_SDC) EM_SPEF=$(PLANE_SIGNOFF)/$(EM_SPEF) EM_TABLE=$(EM)/signal_plane.table $(EM_TABLE) \
+	  > $(EM)/signal_plane.log 2>&1 || { tail -20 $(EM)/signal_plane.log; false; }
+	EM_LEVEL=top EM_DESIGN=btt_top EM_MEMORIES="$(TOP_MEMORIES)" EM_BLOCK_LIBS=$(PLANE_VIEWS)/btt_plane_slow.lib \
+	  EM_NETLIST=$(TOP)/6_final.v EM_SDC=$(TOP_SDC) EM_SPEF=$(TOP_SIGNOFF)/$(EM_SPEF) EM_TABLE=$(EM)/signal_top.table \
+	  $(EM_TABLE) > $(EM)/signal_top.log 2>&1 || { tail -20 $(EM)/signal_top.log; false; }
+	$(EM_SIGNAL) $(EM_TABLES) | tee $(EM)/signal.txt
+
+# Eight times the currents take the worst piece or net of each level over its limit (0.148
+# and 0.400 of the grids', 0.145 and 0.322 of the signal nets' on the layouts of release 1.2).
+EM_BAD_SCALE := 8
+
+check-em-bad: $(POWER)/ir_top.log scripts/em_grid.py scripts/em_signal.py
+	mkdir -p $(EM)/bad
+	for level in plane top; do \
+	  python3 scripts/em_grid.py $$level $(POWER) --current-scale $(EM_BAD_SCALE) > $(EM)/bad/grid_$$level.txt \
+	    && { cat $(EM)/bad/grid_$$level.txt; echo "the grid check passed $$level at $(EM_BAD_SCALE) times its currents"; exit 1; }; \
+	  grep '^FAIL .* over the limit' $(EM)/bad/grid_$$level.txt; \
+	done
+	test -f $(EM)/signal_top.table || { echo "no signal-net tables: run make check-em-signal first"; exit 1; }
+	$(EM_SIGNAL) --scale $(EM_BAD_SCALE) $(EM_TABLES) > $(EM)/bad/signal.txt \
+	  && { cat $(EM)/bad/signal.txt; echo "the signal check passed at $(EM_BAD_SCALE) times its currents"; exit 1; } || true
+	grep '^FAIL plane net .* ratio' $(EM)/bad/signal.txt | head -3
+	grep '^FAIL top net .* ratio' $(EM)/bad/signal.txt | head -3
+
+# cases that need no layout: one that must pass and one that must fail with the listed messages
+EM_GRID_CASE = python3 scripts/em_grid.py $(1) tests/cases/em_grid --geometry tests/cases/em_grid/geometry.txt --nets VDD
+
+check-em-cases:
+	mkdir -p $(BUILD)
+	$(call EM_GRID_CASE,good)
+	$(call EM_GRID_CASE,bad) > $(BUILD)/em_grid_bad.txt \
+	  && { cat $(BUILD)/em_grid_bad.txt; echo "the grid check passed tests/cases/em_grid"; exit 1; } || true
+	grep '^FAIL' $(BUILD)/em_grid_bad.txt | diff - tests/cases/em_grid_bad.expected
+	$(EM_SIGNAL) tests/cases/em_signal_good.table tests/cases/em_signal_good.def | tail -1 | grep -qx 'em signal nets pass'
+	$(EM_SIGNAL) --scale 20 tests/cases/em_signal_good.table tests/cases/em_signal_good.def > $(BUILD)/em_signal_scaled.txt 2>&1 \
+	  && { cat $(BUILD)/em_signal_scaled.txt; echo "the signal check passed tests/cases/em_signal_good at 20 times"; exit 1; } || true
+	grep '^FAIL' $(BUILD)/em_signal_scaled.txt | diff - tests/cases/em_signal_scaled.expected
+	$(EM_SIGNAL) tests/cases/em_signal_bad.table tests/cases/em_signal_bad.def > $(BUILD)/em_signal_bad.txt 2>&1 \
+	  && { cat $(BUILD)/em_signal_bad.txt; echo "the signal check passed tests/cases/em_signal_bad"; exit 1; } || true
+	grep '^FAIL' $(BUILD)/em_signal_bad.txt | diff - tests/cases/em_signal_bad.expected
 
 # the top's L outline: abstract, final DEF and merged layout must leave the notch free
 NOTCH_CHECK = klayout -b -r scripts/check_notch.py -rd map_file=$(LAYER_MAP) -rd def_file=$(TOP)/6_final.def

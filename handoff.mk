@@ -15,11 +15,7 @@ $(POWER)/power_%.rpt: $(POWER)/power_ratio.log ;
 $(POWER)/ir_%.png: $(POWER)/ir_top.log ;
 $(POWER)/ir_%.txt: $(POWER)/ir_top.log ;
 
-# The ir-maps target reruns the analysis on every call, so the hand-off reaches it through
-# the top's log. The log is kept when the drop fails, since the manifest reads its verdict.
-$(POWER)/ir_top.log: $(POWER)/power_ratio.log scripts/ir_maps.tcl
-	$(MAKE) --no-print-directory ir-maps
-
+# The drop analysis's log is kept when the drop fails, since the manifest reads its verdict.
 .PRECIOUS: $(POWER)/ir_top.log
 
 # file in the hand-off, the target that builds it and its source

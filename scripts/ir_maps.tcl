@@ -78,7 +78,11 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 set results [open $reports/ir_$level.txt w]
 set worst {}
 foreach net {VDD VSS} {
-  tee -variable analysis -quiet [list analyze_power_grid -net $net -voltage_file $reports/ir_${level}_$net.csv]
+  tee -variable analysis -quiet [list analyze_power_grid -net $net -voltage_file $reports/ir_${level}_$net.csv \
+    -enable_em -em_outfile $reports/em_${level}_$net.csv]
+  set log [open $reports/ir_${level}_$net.log w]
+  puts $log $analysis
+  close $log
   if {![regexp {Worstcase IR drop:\s+([0-9.eE+-]+)\s*V} $analysis -> drop]} {
     error "no worst drop in the analysis of $net:\n$analysis"
   }
@@ -100,6 +104,10 @@ foreach net {VDD VSS} {
   }
 }
 close $results
+
+# supply shapes and vias for the current-density check
+source [file dirname [info script]]/em_geometry.tcl
+write_supply_geometry $reports/em_${level}_geometry.txt {VDD VSS} $::env(IR_MEMORIES)
 
 # drops of the two levels add
 if {$level eq "top"} {
