@@ -18,6 +18,10 @@ $(POWER)/ir_%.txt: $(POWER)/ir_top.log ;
 # The drop analysis's log is kept when the drop fails, since the manifest reads its verdict.
 .PRECIOUS: $(POWER)/ir_top.log
 
+# reports of the current-density check, which make signoff runs ahead of the hand-off
+$(EM)/grid_plane.txt $(EM)/grid_top.txt $(EM)/signal.txt:
+	@echo "no current-density report $@: run make check-em first"; exit 1
+
 # file in the hand-off, the target that builds it and its source
 HANDOFF_PLANE := btt_plane.gds:gds-plane:$(PLANE)/6_final.gds \
   btt_plane.lef:views-plane:$(PLANE_VIEWS)/btt_plane.lef \
@@ -26,7 +30,8 @@ HANDOFF_PLANE := btt_plane.gds:gds-plane:$(PLANE)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),btt_plane_$(corner).spef:views-plane:$(PLANE_VIEWS)/btt_plane_$(corner).spef) \
   $(foreach load,$(HANDOFF_LOADS),$(foreach copy,$(HANDOFF_COPIES),power_$(load)_$(copy).rpt:power-ratio:$(POWER)/power_$(load)_$(copy).rpt)) \
   $(foreach rail,VDD VSS,ir_plane_$(rail)_Metal1.png:ir-maps:$(POWER)/ir_plane_$(rail)_Metal1.png) \
-  ir_plane.txt:ir-maps:$(POWER)/ir_plane.txt
+  ir_plane.txt:ir-maps:$(POWER)/ir_plane.txt \
+  em_grid_plane.txt:check-em:$(EM)/grid_plane.txt
 
 HANDOFF_TOP := btt_top.gds:gds-top:$(TOP)/6_final.gds \
   btt_top.lef:views-top:$(TOP_VIEWS)/btt_top.lef \
@@ -35,7 +40,9 @@ HANDOFF_TOP := btt_top.gds:gds-top:$(TOP)/6_final.gds \
   $(foreach corner,$(HANDOFF_CORNERS),btt_top_$(corner).spef:views-top:$(TOP_VIEWS)/btt_top_$(corner).spef) \
   $(foreach load,$(HANDOFF_LOADS),power_$(load).rpt:power-ratio:$(POWER)/power_$(load).rpt) \
   $(foreach rail,VDD VSS,$(foreach layer,Metal1 TopMetal1,ir_top_$(rail)_$(layer).png:ir-maps:$(POWER)/ir_top_$(rail)_$(layer).png)) \
-  ir_top.txt:ir-maps:$(POWER)/ir_top.txt
+  ir_top.txt:ir-maps:$(POWER)/ir_top.txt \
+  em_grid_top.txt:check-em:$(EM)/grid_top.txt \
+  em_signal.txt:check-em:$(EM)/signal.txt
 
 # Files are copied, never linked, so that the folder can be handed on alone.
 # arguments: level, entry
