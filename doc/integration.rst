@@ -168,6 +168,38 @@ Every current scales in proportion to power, at 1.25 times full load as at the f
 
 .. include:: generated/btt_top_taps.rst
 
+The chip's TopMetal2 grid must carry into each tap at least the current below, which ``make check-em`` takes from the drop analysis of ``make ir-maps`` at 1.25 times full-load power.
+Full load there is the 160.44 mW of the project's own flat power run, with activity from the testbench on the flat final netlist at the typical corner, so each rail carries 167.1 mA in all (run record Electromigration of the supply grids and signal nets).
+The two west taps carry more than the north ones because they feed the west leg's partitions from one edge.
+
+.. list-table:: Tap currents at 1.25 times full load
+   :header-rows: 1
+
+   * - Tap
+     - ``VDD`` (mA)
+     - ``VSS`` (mA)
+   * - North, x = 617.64 um
+     - 30.48
+     - 31.66
+   * - North, x = 1852.56 um
+     - 31.38
+     - 30.27
+   * - North, x = 3087.48 um
+     - 30.61
+     - 31.41
+   * - West, beside ``u_plane2``
+     - 38.29
+     - 40.89
+   * - West, beside ``u_plane3``
+     - 36.37
+     - 32.87
+
+The same check holds every wire and via of the block's grid, and every signal net, to the current-density limits of the kit's process specification (section Maximum Current Densities), which hold for 11 years at 105 C.
+The specification of the block gives no mission profile, and its slow timing corner is at 125 C, so the chip must judge the block's ratios against its own profile.
+At 1.25 times full load the highest ratio of current to limit in the grid is 0.400, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.306 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
+In the signal nets the highest ratio is 0.322, on a clock net of the top at a single Via4 cut, by a bound that takes all of a net's charge through its driver's weakest wire and via.
+The memories' own grids and currents are the kit's, and figures next to their pins are estimates from their typical Liberty.
+
 Scan test
 ---------
 
@@ -438,7 +470,7 @@ Where the notch's part of each such window holds 25% of Activ and of each of Met
 Delivered views
 ---------------
 
-``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), and the drop maps per rail with their worst figures.
+``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), the drop maps per rail with their worst figures, and the current-density reports of the grid (each level) and the signal nets (with the top), whose top grid report gives each tap's current.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
 The top may also be handed off from a sign-off run that is open only on items that ``signoff/pending`` lists, and its manifest then says that it is not signed off and names those items.
 ``make release`` runs ``make signoff`` with the top's release-bar run and the partition's beside the top's sign-off run, then a gate, then the hand-off.
@@ -459,5 +491,5 @@ Sign-off's extraction, from which its timing came, leaves the fill out.
 The partition's views are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.
-The idle, partial-load and full-load power reports and the drop maps per rail are built by ``make power-ratio ir-maps`` under ``build/power``.
+The idle, partial-load and full-load power reports and the drop maps per rail are built by ``make power-ratio ir-maps`` under ``build/power``, and the current-density reports by ``make check-em`` under ``build/em``.
 The pin and tap tables above are rebuilt by ``make pin-table tap-table`` from the same layout.

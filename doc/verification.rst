@@ -248,4 +248,11 @@ Known weaknesses
 - Sign-off's extraction leaves the fill out, so sign-off's timing is that of the layout without fill. Flat timing, the flat tree's limits and the port margins read the flow's extraction, which adds the fill as capacitance to ground only, at about 35 to 46% of what grounded shapes of the same size add (run record Fill in the flow's extraction). No field solver gave the floating value, and the argument that a wide floating tile adds nearly what a grounded one does puts the truth nearer the grounded figures, so the flat setup of +0.654 ns most likely lies above it; with every fill shape as a grounded conductor, which bounds the fill's capacitance from above, the same path gives +0.636 ns. The fill also moves every clock arrival, by up to 20 ps at the slow corner and 8.6 ps at the fast one, so the layout without fill does not bound hold; flat hold reads +0.051, +0.060 and +0.064 ns without fill, as extracted and with grounded fill. Neither bound is proven, since slack does not follow capacitance where the clock arrivals move too.
 - Every global density minimum is met at both levels, and no window of the partition misses. At the top, in the release run of release 1.2, the kit's deck flags 61 windows of 800 um, all over the notch, which it counts as empty: 12 on Activ (rule AFil.g2) and 8, 13, 12, 8 and 8 on Metal1 to Metal5 (rules M1Fil.h to M5Fil.h). They stand in ``signoff/pending``, so the top's sign-off is SIGNOFF OPEN and not signed off. ``make check-density-windows`` holds each flagged window to its minimum within the outline by the deck's own figures, where the lowest are 29.25% on Metal2 and 35.90% on Activ, and gives what the neighbour's part of the worst window needs: at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, against the 25% of the rule. No run of the kit's deck on a whole chip with the neighbour's block in the notch has confirmed those figures, and the check reads the deck's own report, so it can be no more right than that report (run records Fill of both levels and Release 1.2).
 - The top's sign-off and release-bar runs use the deck's main rules, since the top's configuration leaves the extra rules out; they run on the same GDS in a run of their own (``make signoff-top-extra``), whose verdict the top's sign-off verdict does not include.
+- The current-density limits hold for 11 years at 105 C, above the block's use at the typical corner and below its slow timing corner at 125 C. The specification gives no mission profile, so ``make check-em`` holds currents to the limits as given, and the chip must derate them for its own temperature and lifetime (run record Electromigration of the supply grids and signal nets).
+- A via's current is shared among its cuts evenly, plus a bound on the spread of the two plates' voltages over the array, read from the drop analysis's own pieces. The analysis resolves a plate only along those pieces, so a spread across a wide strap within one array is not seen. Where the analysis merged the nodes of several vias, the nearest via takes all of their current, which raises its figure and lowers its neighbours'.
+- Currents next to the memories' supply pins come from the memories' typical Liberty, and the memories' own grids are black boxes to the analysis, so those figures are estimates and nothing inside a memory is checked.
+- The partition's TopMetal1 straps carry no current in its own analysis, which holds its pins at the supply, and at the top each partition's current enters at its pins' centres, not along them as the cells draw it.
+- Signal nets are held to a bound on the average absolute current at the driver, from sign-off's extraction without fill, against the kit's DC limits. RMS and peak current are not checked, since the kit gives no limits for them. The flow's extraction with fill raises the worst ratios from 0.145 and 0.322 to 0.150 and 0.325, and the largest rise that the record Fill in the flow's extraction measured with grounded fill (1.68 times) would bring the worst to 0.55. No net needed the check piece by piece, which is not written, so a net over its bound fails.
+- Only the full-load window is checked for current density. Scan shift at 25 MHz and BIST, whose switching differs, were not analysed.
+- After reading the full-load dump, the timing tool gives no activity to the nets that memory outputs drive (300 in the partition), though the dump holds them. The current-density check takes them at two transitions a cycle. ``make power-ratio`` and the drop analysis read activity with the same tool, so their full-load and partial-load figures most likely count no switching on those nets; how much that leaves out was not measured. The idle window, in which no memory is selected, is not affected.
 - TopMetal2 in the partition stands at 25.14% against 25%, and the partition's TopMetal2 rows fit only the top's present strap phases. A change of the top's floorplan or strap pitch must keep those phases (plan, Fill).
