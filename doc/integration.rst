@@ -475,10 +475,11 @@ Each folder has a ``manifest.txt`` that names every file with the make target th
 The top may also be handed off from a sign-off run that is open only on items that ``signoff/pending`` lists, and its manifest then says that it is not signed off and names those items.
 ``make release`` runs ``make signoff`` with the top's release-bar run and the partition's beside the top's sign-off run, then a gate, then the hand-off.
 The gate reads each run's ``report.json`` and passes when the partition gives SIGNOFF PASS at the release bars, the top gives SIGNOFF PASS or OPEN, the top's release-bar run fails only on listed items, both top runs read the same files, and every other step passed.
-Release 1.2 is the hand-off of commit cbeb9f8, the first from the filled layouts, with the top open on the density windows over the notch (run record Release 1.2).
+Release 1.3 is the hand-off of commit a8c9377, with the layouts of release 1.2 and the current-density reports added, and the top open on the density windows over the notch (run record Release 1.3).
+Release 1.2 is that of commit cbeb9f8, the first from the filled layouts (run record Release 1.2).
 Release 1.1 is that of commit 67e3fe6, built from an empty build folder and signed off at both levels (run record Release 1.1); release 1.0 was that of commit d7f9f1c.
 
-Every view of release 1.2 comes from the filled layouts.
+Every view of releases 1.2 and 1.3 comes from the filled layouts.
 The GDS holds the metal and Activ fill, the decap and filler cells and, at the top, the L outline as a prBoundary shape, and the top's LEF gives the L on the OVERLAP layer.
 The gate netlists leave out the filler and decap cells, because those join only the supply nets: the partition holds 33,958 decap and 52,935 filler cells, and the top 12,675 and 26,954.
 They stand in the GDS, and sign-off's LVS compared the GDS with the routed database, which holds them, so a chip-level LVS that starts from these netlists must take them as physical-only cells.

@@ -13,6 +13,7 @@ The grid part reads the drop analysis of ``make ir-maps``, which took about four
 The signal part wrote each level's net table in 40 to 50 s and checked both in 9 s.
 ``make check-em-bad`` multiplies every current by eight and must fail at both levels in both parts; it did, with Metal1 of the partition and six layers of the top over the limit, and 1 net of the partition and 76 of the top over their bound.
 ``make check-em-cases`` runs written cases of both parts that need no layout, one that must pass and one that must fail with the listed messages, and CI runs it.
+The release run of release 1.3 ran ``make check-em`` again from an empty build folder, in 140 s after the sign-off runs, and gave the same reports (run record Release 1.3).
 
 Limits
 ------

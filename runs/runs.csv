@@ -52,3 +52,7 @@ release_1_2_flat,btt_top,flat timing and flat clock-tree limits with the fill (P
 btt_top_antenna_strict_1_2,btt_top,antenna check with diffusions joined per metal on release 1.2's GDS (PASS),not run,not run,not run,not run,not run,0,not recorded,Release 1.2
 em_release_1_2_layouts,btt_plane,current-density check of the supply grid at 1.25 times full load and of every signal net (make check-em PASS; worst 0.148 grid and 0.145 signal net),not run,not run,not run,not run,not run,not run,not recorded,Electromigration of the supply grids and signal nets
 em_release_1_2_layouts,btt_top,current-density check of the supply grid at 1.25 times full load and of every signal net (make check-em PASS; worst 0.400 grid and 0.322 signal net),not run,not run,not run,not run,not run,not run,not recorded,Electromigration of the supply grids and signal nets
+release_1_3,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; current-density check PASS (worst 0.148 grid and 0.145 signal net),0.750,0,0.047,sign-off,0,0,not recorded,Release 1.3
+release_1_3,btt_top,sign-off SIGNOFF OPEN and release bars SIGNOFF FAIL on the listed density windows over the notch alone; every own check passed; current-density check PASS (worst 0.400 grid and 0.322 signal net),1.132,0,0.062,sign-off,0,61 density window markers (listed in signoff/pending),537282,Release 1.3
+release_1_3_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release 1.3
+btt_top_antenna_strict_1_3,btt_top,antenna check with diffusions joined per metal on release 1.3's GDS (PASS),not run,not run,not run,not run,not run,0,not recorded,Release 1.3
