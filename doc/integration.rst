@@ -168,9 +168,12 @@ Every current scales in proportion to power, at 1.25 times full load as at the f
 
 .. include:: generated/btt_top_taps.rst
 
+Power
+-----
+
 The chip's TopMetal2 grid must carry into each tap at least the current below, which ``make check-em`` takes from the drop analysis of ``make ir-maps`` at 1.25 times full-load power.
 Full load there is the 160.44 mW of the project's own flat power run, with activity from the testbench on the flat final netlist at the typical corner, so each rail carries 167.1 mA in all (run record Electromigration of the supply grids and signal nets).
-The two west taps carry more than the north ones because they feed the west leg's partitions from one edge.
+The west taps carry the most, up to 40.89 mA.
 
 .. list-table:: Tap currents at 1.25 times full load
    :header-rows: 1

@@ -26,7 +26,7 @@ Release 1.1 (commit 67e3fe6) is the last release signed off at both levels, and 
 
 | Purpose | Release | What the chip must still do |
 |---|---|---|
-| A filled block, every view from the filled layout, with its tap currents and current-density figures | 1.3 | bring the neighbour's part of each window over the notch to at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, run the density rules on the whole chip, and derate the current-density limits for its own mission profile (Integration notes, Fill and density, and Supply) |
+| A filled block, every view from the filled layout, with its tap currents and current-density figures | 1.3 | bring the neighbour's part of each window over the notch to at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, run the density rules on the whole chip, and derate the current-density limits for its own mission profile (Integration notes, Fill and density, and Power) |
 | A block signed off at both levels by the sign-off command | 1.1 | fill the outline to the kit's global minimums and to 25% in any 800 um window (Integration notes, Fill and density) |
 
 Open items:
