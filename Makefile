@@ -211,14 +211,21 @@ signoff-top-extra: gds-top views-plane
 # they come last. Every step runs even when an earlier one fails, and the summary lists each.
 # The gate at the end passes a top that is open only on items of signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
-  check-scan netlist-sim power-ratio ir-maps check-notch
+  check-scan netlist-sim power-ratio ir-maps check-notch check-cell-loads
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 TOP_STEPS ?= signoff-top
 SIDE_STEPS ?= signoff-top-extra
 SIDE_CORES ?= 4
+# The timing simulation's release subset starts beside the partition's sign-off run, on the
+# cores that it leaves free, and the gate waits for it.
+TIMING_SIM_SIGNOFF_JOBS ?= 3
 TOP_CORES ?= $(SIGNOFF_CORES)
 GATE_RUNS ?= --plane $(PLANE_SIGNOFF)/report.json --top $(TOP_SIGNOFF)/report.json
-GATE = python3 scripts/release_gate.py --pending signoff/pending --steps $(SIGNOFF_SUMMARY) $(GATE_RUNS)
+# Steps that fail as listed misses. The partition keeps five inverters that drive nothing
+# (run record Plane partition, cells that drive nothing).
+OPEN_STEPS := check-cell-loads
+GATE = python3 scripts/release_gate.py --pending signoff/pending --steps $(SIGNOFF_SUMMARY) $(GATE_RUNS) \
+  $(foreach step,$(OPEN_STEPS),--open $(step))
 
 # arguments: step, its log's name, make arguments
 define signoff_step
@@ -232,11 +239,16 @@ signoff:
 	: > $(SIGNOFF_SUMMARY)
 	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top > $(BUILD)/signoff_logs/layout.log 2>&1
 	$(MAKE) --no-print-directory gds-plane views-plane gds-top views-top >> $(BUILD)/signoff_logs/layout.log 2>&1
+	rm -f $(BUILD)/signoff_logs/timing-sim.done
+	{ $(call signoff_step,timing-sim-release,timing-sim-release,TIMING_SIM_JOBS=$(TIMING_SIM_SIGNOFF_JOBS)) || true; \
+	  touch $(BUILD)/signoff_logs/timing-sim.done; } > /dev/null 2>&1 &
 	$(call signoff_step,signoff-plane,signoff-plane,SIGNOFF_FLAGS=--record)
 	{ for step in $(TOP_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_FLAGS=--record SIGNOFF_CORES=$(TOP_CORES)) & done; \
 	  for step in $(SIDE_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_CORES=$(SIDE_CORES)) & done; \
 	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
 	  wait; }
+	for wait in $$(seq 540); do test -f $(BUILD)/signoff_logs/timing-sim.done && break; sleep 20; done; \
+	  test -f $(BUILD)/signoff_logs/timing-sim.done || echo "FAIL timing-sim-release (no result after 3 hours)" | tee -a $(SIGNOFF_SUMMARY)
 	$(call signoff_step,check-density-windows,check-density-windows,)
 	$(call signoff_step,check-em,check-em,)
 	grep -h '^SIGNOFF ' $(BUILD)/signoff_logs/signoff-*.log | tee -a $(SIGNOFF_SUMMARY) || true
@@ -638,6 +650,30 @@ check-scan-bad: check-scan-plane
 	  | LC_ALL=C sort -u > $(SCAN)/bad/reasons.txt
 	diff $(SCAN)/bad/reasons.txt tests/cases/scan_bad_plane.expected
 
+# every cell of both final netlists drives a load
+LOADS := $(BUILD)/cell_loads
+CELL_LOADS = sta -no_splash -exit scripts/cell_loads.tcl
+LOADS_CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+loads_libs = $(LOADS_CELL_LIB) $(foreach memory,$(1),$(KIT)/sg13g2_sram/lib/$(memory)_typ_1p20V_25C.lib)
+
+.PHONY: check-cell-loads check-cell-loads-bad
+
+check-cell-loads: $(PLANE)/6_final.v $(TOP)/6_final.v $(PLANE_VIEWS)/btt_plane_typ.lib scripts/cell_loads.tcl
+	mkdir -p $(LOADS)
+	status=0; \
+	LOADS_NETLIST=$(PLANE)/6_final.v LOADS_DESIGN=btt_plane LOADS_REPORT=$(LOADS)/btt_plane.txt \
+	  LOADS_LIBERTY="$(call loads_libs,$(PLANE_MEMORIES))" $(CELL_LOADS) > $(LOADS)/btt_plane.log 2>&1 || status=1; \
+	LOADS_NETLIST=$(TOP)/6_final.v LOADS_DESIGN=btt_top LOADS_REPORT=$(LOADS)/btt_top.txt \
+	  LOADS_LIBERTY="$(call loads_libs,$(TOP_MEMORIES)) $(PLANE_VIEWS)/btt_plane_typ.lib" $(CELL_LOADS) > $(LOADS)/btt_top.log 2>&1 || status=1; \
+	cat $(LOADS)/btt_plane.txt $(LOADS)/btt_top.txt; exit $$status
+
+# an inverter, a register and a tie cell that drive nothing must fail, and nothing else
+check-cell-loads-bad: tests/cases/cell_loads_bad.v tests/cases/cell_loads_bad.expected scripts/cell_loads.tcl
+	mkdir -p $(LOADS)
+	LOADS_NETLIST=$< LOADS_DESIGN=loads_case LOADS_REPORT=$(LOADS)/bad.txt LOADS_LIBERTY="$(LOADS_CELL_LIB)" \
+	  $(CELL_LOADS) > $(LOADS)/bad.log 2>&1 && { cat $(LOADS)/bad.log; echo "the check passed cells that drive nothing"; exit 1; } || true
+	diff <(grep '^FAIL' $(LOADS)/bad.txt | LC_ALL=C sort) tests/cases/cell_loads_bad.expected
+
 # flat timing across the hierarchy, and the clock trees of the top and of the flat design
 FLAT := $(BUILD)/flat
 FLAT_TIMING = sta -no_splash -no_init -exit scripts/flat_timing.tcl
@@ -676,6 +712,38 @@ check-flat-timing-bad: gds-top views-plane
 	  CHECK_REPORT=$(FLAT)/timing_bad.rpt $(FLAT_TIMING) > $(FLAT)/timing_bad.log 2>&1 \
 	  && { tail -5 $(FLAT)/timing_bad.log; echo "flat timing passed a core clock of 7.0 ns"; exit 1; } || true
 	grep '^FAIL flat_timing func slow: setup slack' $(FLAT)/timing_bad.log
+
+# Delays of the flat design for the timing simulation, from the flat timing session of each
+# corner. The slow corner takes the extraction with fill, which has the more capacitance; the
+# fast corner takes the one without fill, on which flat hold is least (run record Fill in the
+# flow's extraction). The typical corner serves the power run.
+SDF := $(BUILD)/sdf
+SDF_CORNERS := slow fast typ
+SDF_SPEF_slow := $(TOP)/6_final_routed $(PLANE_VIEWS)/btt_plane
+SDF_SPEF_fast := $(TOP)/6_5_finish_routed $(PLANE)/6_5_finish_routed
+SDF_SPEF_typ := $(TOP_VIEWS)/btt_top $(PLANE_VIEWS)/btt_plane
+
+.PHONY: sdf
+
+sdf: $(foreach corner,$(SDF_CORNERS),$(SDF)/btt_top_$(corner).sdf) $(foreach corner,slow fast,$(SDF)/btt_plane_$(corner).sdf)
+
+$(SDF)/btt_top_%.sdf: scripts/flat_timing.tcl constraints/btt_top/func.sdc constraints/btt_top/common.sdc $(PLANE)/6_final.v \
+  $(TOP)/6_final.v $(foreach corner,slow typ,$(PLANE_VIEWS)/btt_plane_$(corner).lib) $(TOP_VIEWS)/btt_top_typ.lib
+	mkdir -p $(SDF)
+	$(FLAT_INPUTS) CHECK_SPEF=$(word 1,$(SDF_SPEF_$*)) CHECK_PLANE_SPEF=$(word 2,$(SDF_SPEF_$*)) \
+	  CHECK_MODE=func CHECK_CORNER=$* CHECK_SDC=constraints/btt_top/func.sdc CHECK_REPORT=$(SDF)/timing_$*.rpt \
+	  CHECK_SDF=$@.part $(FLAT_TIMING) > $(SDF)/timing_$*.log 2>&1 || { tail -20 $(SDF)/timing_$*.log; false; }
+	grep -E '^(RESULT|PASS|wrote)' $(SDF)/timing_$*.log
+	mv $@.part $@
+
+# the partition alone, for its hand-off, from the same extraction as the flat file
+$(SDF)/btt_plane_%.sdf: scripts/partition_sdf.tcl constraints/btt_plane/func.sdc constraints/btt_plane/common.sdc \
+  $(PLANE)/6_final.v $(foreach corner,slow typ,$(PLANE_VIEWS)/btt_plane_$(corner).lib)
+	mkdir -p $(SDF)
+	SDF_CORNER=$* SDF_NETLIST=$(PLANE)/6_final.v SDF_SPEF=$(word 2,$(SDF_SPEF_$*))_$*.spef \
+	  SDF_SDC=constraints/btt_plane/func.sdc SDF_OUT=$@.part sta -no_splash -no_init -exit scripts/partition_sdf.tcl \
+	  > $(SDF)/partition_$*.log 2>&1 || { tail -20 $(SDF)/partition_$*.log; false; }
+	mv $@.part $@
 
 # worst hold paths at the fast corner, the top on the partition's timing view and the flat design
 HOLD := $(BUILD)/hold
@@ -824,7 +892,7 @@ check-clock-tree-bad-top: gds-top views-plane
 	grep -q '^FAIL clock_tree func' $(FLAT)/clock_tree_bad_top.log
 	grep -c '^FAIL slew' $(FLAT)/clock_tree_bad_top.log
 
-.PHONY: power-ratio power-ratio-bad ir-maps ir-maps-bad
+.PHONY: power-ratio power-ratio-bad power-ratio-unannotated-bad ir-maps ir-maps-bad ir-maps-unannotated-bad
 
 # threads of the activity runs and the drop analysis
 ACTIVITY_THREADS ?= 3
@@ -840,9 +908,21 @@ $(POWER)/activity.f: $(POWER_INPUTS) $(POWER_BENCH)
 	mkdir -p $(POWER)
 	$(call netsim_list,$(BENCH_SRAM),$(NETSIM_CELLS) $(PLANE)/6_final.v $(TOP)/6_final.v,$(POWER_BENCH)) > $@
 
+# The dump is cut at the end of the window, before the $dumpoff block, whose unknown values
+# would count as transitions. The timing tool reads a bus value shorter than its width as
+# that one character repeated, so that a value of 1 sets every bit, and the cut writes
+# every bus value at its full width.
+# arguments: dump of the run, end in ns, cut dump
+define cut_dump
+awk -v end=$$(( ($(2)) * 1000 )) '$$1 == "$$var" {width[$$4] = $$3} /^\$$dumpoff/ {exit} \
+  /^#[0-9]/ && substr($$0, 2) + 0 > end {exit} \
+  /^b/ && length($$1) <= width[$$2] {fill = substr($$1, 2, 1) ~ /[xXzZ]/ ? substr($$1, 2, 1) : "0"; \
+    value = substr($$1, 2); while (length(value) < width[$$2]) value = fill value; $$1 = "b" value} \
+  {print}' $(1) > $(3)
+endef
+
 # One window of a bench run. The run must pass, the window must close before the run ends
-# and start after the figure that marks the steady state. The dump is cut at the end of the
-# window, before the $dumpoff block, whose unknown values would count as transitions.
+# and start after the figure that marks the steady state.
 # arguments: window, test, seed, start in ns, length in ns, figure of the steady state
 define activity_window
 $(call simulate_activity,$(POWER)/activity.f,+test=$(2) +seed=$(3) $(BENCH_PERIOD) \
@@ -852,8 +932,7 @@ awk -v from=$(4) -v figure=$(6) '$$1 == "FIGURE" && $$2 == figure {start = $$3} 
   END {if (!closed) {print "window not closed before the run ended"; exit 1} \
        if (figure != "" && (start == "" || start > from)) {print "window starts before " figure; exit 1}}' $(POWER)/$(1).log
 grep -qE '^\$$timescale 1 ?ps' $(POWER)/$(1)_run.vcd
-awk -v end=$$(( ($(4) + $(5)) * 1000 )) '/^\$$dumpoff/ {exit} /^#[0-9]/ && substr($$0, 2) + 0 > end {exit} {print}' \
-  $(POWER)/$(1)_run.vcd > $(POWER)/$(1).vcd
+$(call cut_dump,$(POWER)/$(1)_run.vcd,$(4) + $(5),$(POWER)/$(1).vcd)
 rm $(POWER)/$(1)_run.vcd
 endef
 
@@ -875,13 +954,33 @@ $(TOP_TYP_SPEF): $(TOP_VIEWS)/btt_top_typ.lib
 	test -s $@
 	touch -r $< $@
 
+# Copies of the memories' Liberty, and of the partition's for the top's signal nets, without
+# their clock-to-output arcs, through which the timing tool passes no activity.
+POWER_LIBERTY := $(POWER)/liberty
+STRIP_CLOCK_OUTPUTS = awk '/^[ \t]*timing[ \t]*\([ \t]*\)[ \t]*\{/ && !depth {held = $$0 "\n"; depth = 1; edge = 0; next} \
+  depth {held = held $$0 "\n"; depth += gsub(/\{/, "{") - gsub(/\}/, "}"); \
+    if ($$0 ~ /timing_type[ \t]*:[ \t]*"?(rising|falling)_edge/) edge = 1; \
+    if (!depth) {if (edge) dropped++; else printf "%s", held}; next} \
+  {print} END {if (!dropped) {print "no clock-to-output arc in " FILENAME > "/dev/stderr"; exit 1}}'
+activity_libs = $(foreach memory,$(1),$(POWER_LIBERTY)/$(memory)_$(2).lib)
+
+$(POWER_LIBERTY)/%.lib: $(KIT)/sg13g2_sram/lib/%.lib
+	mkdir -p $(POWER_LIBERTY)
+	$(STRIP_CLOCK_OUTPUTS) $< > $@
+
+$(POWER_LIBERTY)/btt_plane_slow.lib: $(PLANE_VIEWS)/btt_plane_slow.lib
+	mkdir -p $(POWER_LIBERTY)
+	$(STRIP_CLOCK_OUTPUTS) $< > $@
+
+POWER_LIBS := $(call activity_libs,$(PLANE_MEMORIES) $(TOP_MEMORIES),typ_1p20V_25C)
 POWER_RATIO = POWER_NETLISTS="$(PLANE)/6_final.v $(TOP)/6_final.v" POWER_SDC=constraints/btt_top/func.sdc \
-	POWER_TOP_SPEF=$(TOP_TYP_SPEF) POWER_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
+	POWER_TOP_SPEF=$(TOP_TYP_SPEF) POWER_PLANE_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef POWER_MEMORY_LIBS="$(POWER_LIBS)" \
 	POWER_SCOPE=$(POWER_SCOPE) nice sta -no_splash -exit scripts/power_ratio.tcl
 
 # The log keeps the script's exit status, so that the drop analysis can use the partition
 # powers of a run whose ratios fail.
-$(POWER)/power_ratio.log: $(POWER)/full.vcd $(POWER)/idle.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) $(PLANE_VIEWS)/btt_plane_typ.lib scripts/power_ratio.tcl
+$(POWER)/power_ratio.log: $(POWER)/full.vcd $(POWER)/idle.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) $(PLANE_VIEWS)/btt_plane_typ.lib \
+  $(POWER_LIBS) scripts/power_ratio.tcl
 	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/idle.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
 	  POWER_REPORTS=$(POWER) $(POWER_RATIO) > $@.run 2>&1 && status=0 || status=$$?; echo "exit $$status" >> $@.run
 	mv $@.run $@
@@ -891,25 +990,47 @@ power-ratio: $(POWER)/power_ratio.log
 	tail -1 $< | grep -qx 'exit 0'
 
 # the full-load window given as idle must fail both the ratio and the memory check
-power-ratio-bad: $(POWER)/full.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) $(PLANE_VIEWS)/btt_plane_typ.lib scripts/power_ratio.tcl
+power-ratio-bad: $(POWER)/full.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) $(PLANE_VIEWS)/btt_plane_typ.lib $(POWER_LIBS) \
+  scripts/power_ratio.tcl
 	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/full.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
 	  POWER_REPORTS=$(POWER)/bad $(POWER_RATIO) > $(POWER)/power_ratio_bad.log 2>&1 \
 	  && { tail -5 $(POWER)/power_ratio_bad.log; echo "the check passed full load as idle"; exit 1; } || true
 	diff <(grep -o '^FAIL .*' $(POWER)/power_ratio_bad.log | sort -u) tests/cases/power_idle_full.expected
 
+# The idle dump without the tune memory's outputs and the rst_n port must fail on exactly
+# those nets. They keep the full-load window's activity in the tool, which only the check
+# against the dump finds.
+power-ratio-unannotated-bad: $(POWER)/full.vcd $(POWER)/idle.vcd $(POWER)/partial.vcd $(TOP_TYP_SPEF) \
+  $(PLANE_VIEWS)/btt_plane_typ.lib $(POWER_LIBS) scripts/power_ratio.tcl
+	mkdir -p $(POWER)/unannotated
+	awk '$$1 == "$$scope" {depth++; scope[depth] = $$3} $$1 == "$$upscope" {depth--} \
+	  $$1 == "$$var" && depth == 3 && $$5 == "rst_n" {next} \
+	  $$1 == "$$var" && depth == 4 && scope[4] == "u_history.u_tune_sram.u_macro" && $$5 == "A_DOUT" {next} \
+	  {print}' $(POWER)/idle.vcd > $(POWER)/unannotated/idle.vcd
+	POWER_FULL_VCD=$(POWER)/full.vcd POWER_IDLE_VCD=$(POWER)/unannotated/idle.vcd POWER_PARTIAL_VCD=$(POWER)/partial.vcd \
+	  POWER_REPORTS=$(POWER)/unannotated $(POWER_RATIO) > $(POWER)/power_ratio_unannotated.log 2>&1 \
+	  && { tail -5 $(POWER)/power_ratio_unannotated.log; echo "the check passed an idle dump without some nets"; exit 1; } || true
+	diff <(grep -o '^FAIL .*' $(POWER)/power_ratio_unannotated.log | sort -u) tests/cases/power_unannotated.expected
+
 IR_ANALYSIS = QT_QPA_PLATFORM=offscreen nice openroad -threads $(ACTIVITY_THREADS) -no_splash -no_init -exit scripts/ir_maps.tcl
+
+# arguments: report folder, multiple of full-load power, the memories' Liberty
+define ir_plane
+mkdir -p $(1)
+IR_LEVEL=plane IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(PLANE_MEMORIES)" IR_BLOCK_LEFS= IR_MEMORY_LIBS="$(3)" \
+  IR_DEF=$(PLANE)/6_final.def IR_SDC=constraints/btt_plane/func.sdc IR_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
+  IR_PARTITIONS=$(POWER)/partition_power.txt IR_SCOPE=$(POWER_SCOPE) IR_VCD=$(POWER)/full.vcd IR_MAP_LAYERS=Metal1 \
+  $(IR_ANALYSIS) > $(1)/ir_plane.log 2>&1
+endef
 
 # Static drop of the partition from its TopMetal1 pins and of the top from its taps, at a
 # multiple of full-load power, and their sum. The top's log holds the verdict.
 # arguments: report folder, multiple of full-load power
 define ir_levels
-mkdir -p $(1)
-IR_LEVEL=plane IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(PLANE_MEMORIES)" IR_BLOCK_LEFS= \
-  IR_DEF=$(PLANE)/6_final.def IR_SDC=constraints/btt_plane/func.sdc IR_SPEF=$(PLANE_VIEWS)/btt_plane_typ.spef \
-  IR_PARTITIONS=$(POWER)/partition_power.txt IR_SCOPE=$(POWER_SCOPE) IR_VCD=$(POWER)/full.vcd IR_MAP_LAYERS=Metal1 \
-  $(IR_ANALYSIS) > $(1)/ir_plane.log 2>&1 || { tail -20 $(1)/ir_plane.log; false; }
+$(call ir_plane,$(1),$(2),$(call activity_libs,$(PLANE_MEMORIES),typ_1p20V_25C)) || { tail -20 $(1)/ir_plane.log; false; }
 grep -E '^(plane|partition) ' $(1)/ir_plane.log
 IR_LEVEL=top IR_REPORTS=$(1) IR_SCALE=$(2) IR_MEMORIES="$(TOP_MEMORIES)" IR_BLOCK_LEFS=$(PLANE_VIEWS)/btt_plane.lef \
+  IR_MEMORY_LIBS="$(call activity_libs,$(TOP_MEMORIES),typ_1p20V_25C)" \
   IR_DEF=$(TOP)/6_final.def IR_SDC=constraints/btt_top/func.sdc IR_SPEF=$(TOP_TYP_SPEF) \
   IR_PARTITIONS=$(POWER)/partition_power.txt IR_SCOPE=$(POWER_SCOPE) IR_VCD=$(POWER)/full.vcd \
   IR_MAP_LAYERS="Metal1 TopMetal1" IR_LOWER=$(1)/ir_plane.txt $(IR_ANALYSIS) > $(1)/ir_top.log 2>&1 || true
@@ -918,7 +1039,7 @@ endef
 
 # The analysis also writes each rail's wire currents and supply geometry for check-em. Its
 # logs stay when the drop fails, and ir-maps gives the verdict.
-IR_SCRIPTS := scripts/ir_maps.tcl scripts/em_geometry.tcl
+IR_SCRIPTS := scripts/ir_maps.tcl scripts/em_geometry.tcl $(POWER_LIBS)
 
 $(POWER)/ir_top.log: $(POWER)/power_ratio.log $(IR_SCRIPTS)
 	$(call ir_levels,$(POWER),1.25)
@@ -926,6 +1047,14 @@ $(POWER)/ir_top.log: $(POWER)/power_ratio.log $(IR_SCRIPTS)
 ir-maps: $(POWER)/ir_top.log
 	grep -hE '^(plane|partition|top|VDD|VSS|FAIL|static) ' $(POWER)/ir_plane.log $<
 	grep -q '^static drop passes' $<
+
+# With the kit's own memory Liberty the partition's analysis must stop on the nets that
+# memory outputs drive, which then have no activity from the dump.
+ir-maps-unannotated-bad: $(POWER)/power_ratio.log $(IR_SCRIPTS)
+	$(call ir_plane,$(POWER)/unannotated,1.25,$(foreach memory,$(PLANE_MEMORIES),$(KIT)/sg13g2_sram/lib/$(memory)_typ_1p20V_25C.lib)) \
+	  && { tail -5 $(POWER)/unannotated/ir_plane.log; echo "the drop analysis passed without the memories' activity"; exit 1; } || true
+	grep -o '[0-9]* driven nets without activity from the dump' $(POWER)/unannotated/ir_plane.log \
+	  | diff - tests/cases/power_ir_memory_arcs.expected
 
 # 40 times full-load power must break the limit on both rails
 ir-maps-bad: $(POWER)/power_ratio.log $(IR_SCRIPTS)
@@ -956,15 +1085,19 @@ EM_TABLE = EM_SCOPE=$(POWER_SCOPE) EM_VCD=$(POWER)/full.vcd EM_PARTITIONS=$(POWE
   EM_SCAN_PORT=scan_en nice sta -no_splash -exit scripts/em_signal.tcl
 EM_TABLES = $(EM)/signal_plane.table $(PLANE)/6_final.def $(EM)/signal_top.table $(TOP)/6_final.def
 
-check-em-signal: gds-plane gds-top views-plane $(POWER)/power_ratio.log scripts/em_signal.tcl scripts/em_signal.py
+EM_LIBS := $(call activity_libs,$(PLANE_MEMORIES) $(TOP_MEMORIES),slow_1p08V_125C) $(POWER_LIBERTY)/btt_plane_slow.lib
+
+check-em-signal: gds-plane gds-top views-plane $(POWER)/power_ratio.log $(EM_LIBS) scripts/em_signal.tcl scripts/em_signal.py
 	mkdir -p $(EM)
 	for run in $(PLANE_SIGNOFF) $(TOP_SIGNOFF); do \
 	  test -f $$run/$(EM_SPEF) || { echo "no sign-off extraction in $$run"; exit 1; }; \
 	done
 	EM_LEVEL=plane EM_DESIGN=btt_plane EM_MEMORIES="$(PLANE_MEMORIES)" EM_BLOCK_LIBS= EM_NETLIST=$(PLANE)/6_final.v \
+	  EM_MEMORY_LIBS="$(call activity_libs,$(PLANE_MEMORIES),slow_1p08V_125C)" \
 	  EM_SDC=$(PLANE_SDC) EM_SPEF=$(PLANE_SIGNOFF)/$(EM_SPEF) EM_TABLE=$(EM)/signal_plane.table $(EM_TABLE) \
 	  > $(EM)/signal_plane.log 2>&1 || { tail -20 $(EM)/signal_plane.log; false; }
-	EM_LEVEL=top EM_DESIGN=btt_top EM_MEMORIES="$(TOP_MEMORIES)" EM_BLOCK_LIBS=$(PLANE_VIEWS)/btt_plane_slow.lib \
+	EM_LEVEL=top EM_DESIGN=btt_top EM_MEMORIES="$(TOP_MEMORIES)" EM_BLOCK_LIBS=$(POWER_LIBERTY)/btt_plane_slow.lib \
+	  EM_MEMORY_LIBS="$(call activity_libs,$(TOP_MEMORIES),slow_1p08V_125C)" \
 	  EM_NETLIST=$(TOP)/6_final.v EM_SDC=$(TOP_SDC) EM_SPEF=$(TOP_SIGNOFF)/$(EM_SPEF) EM_TABLE=$(EM)/signal_top.table \
 	  $(EM_TABLE) > $(EM)/signal_top.log 2>&1 || { tail -20 $(EM)/signal_top.log; false; }
 	$(EM_SIGNAL) $(EM_TABLES) | tee $(EM)/signal.txt
@@ -1079,3 +1212,38 @@ tap-table-bad: $(TOP)/6_final.odb
 
 include handoff.mk
 include fill_extraction.mk
+include tools/timing_sim.mk
+include tools/timing_scan.mk
+include tools/power_timed.mk
+
+# Timing simulation of the flat final netlist with the SDF of the slow and fast corners: every
+# bench run, the reset check, and scan shift and capture. The scan runs take the chains from
+# the scan trace, so that comes first.
+.PHONY: timing-sim timing-sim-release timing-sim-bad
+
+timing-sim: sdf
+	$(MAKE) --no-print-directory check-scan
+	status=0; \
+	$(MAKE) --no-print-directory timing-sim-bench || status=1; \
+	$(MAKE) --no-print-directory timing-sim-reset || status=1; \
+	$(MAKE) --no-print-directory timing-sim-scan || status=1; \
+	exit $$status
+
+# The subset that make signoff and make release run beside the partition's sign-off run, on
+# the cores that it leaves free: the testbench's runs but the three longest (workload, settle
+# and errors), the reset check with every reset together, and scan shift, at both corners.
+# The rest of the set takes about as long again as the partition's run, so it runs with
+# make timing-sim on the release's own build once the release is cut.
+TIMING_SIM_RELEASE_RUNS := latency idle partial resets stall axi bist interp
+
+timing-sim-release: sdf
+	$(MAKE) --no-print-directory check-scan
+	status=0; \
+	$(MAKE) --no-print-directory timing-sim-bench TIMING_SIM_RUNS="$(TIMING_SIM_RELEASE_RUNS)" || status=1; \
+	$(MAKE) --no-print-directory -j2 timing-sim-reset timing-sim-scan TIMED_ORDERS=together \
+	  TIMED_SCAN_RUNS="$(foreach corner,slow fast,$(BUILD)/timing_sim/scan/shift-$(corner))" || status=1; \
+	exit $$status
+
+timing-sim-bad: sdf
+	$(MAKE) --no-print-directory check-scan
+	$(MAKE) --no-print-directory -k timing-sim-bench-bad timing-sim-reset-bad timing-sim-scan-bad

@@ -31,7 +31,8 @@ HANDOFF_PLANE := btt_plane.gds:gds-plane:$(PLANE)/6_final.gds \
   $(foreach load,$(HANDOFF_LOADS),$(foreach copy,$(HANDOFF_COPIES),power_$(load)_$(copy).rpt:power-ratio:$(POWER)/power_$(load)_$(copy).rpt)) \
   $(foreach rail,VDD VSS,ir_plane_$(rail)_Metal1.png:ir-maps:$(POWER)/ir_plane_$(rail)_Metal1.png) \
   ir_plane.txt:ir-maps:$(POWER)/ir_plane.txt \
-  em_grid_plane.txt:check-em:$(EM)/grid_plane.txt
+  em_grid_plane.txt:check-em:$(EM)/grid_plane.txt \
+  $(foreach corner,slow fast,btt_plane_$(corner).sdf:sdf:$(SDF)/btt_plane_$(corner).sdf)
 
 HANDOFF_TOP := btt_top.gds:gds-top:$(TOP)/6_final.gds \
   btt_top.lef:views-top:$(TOP_VIEWS)/btt_top.lef \
@@ -42,7 +43,8 @@ HANDOFF_TOP := btt_top.gds:gds-top:$(TOP)/6_final.gds \
   $(foreach rail,VDD VSS,$(foreach layer,Metal1 TopMetal1,ir_top_$(rail)_$(layer).png:ir-maps:$(POWER)/ir_top_$(rail)_$(layer).png)) \
   ir_top.txt:ir-maps:$(POWER)/ir_top.txt \
   em_grid_top.txt:check-em:$(EM)/grid_top.txt \
-  em_signal.txt:check-em:$(EM)/signal.txt
+  em_signal.txt:check-em:$(EM)/signal.txt \
+  $(foreach corner,slow fast,btt_top_$(corner).sdf:sdf:$(SDF)/btt_top_$(corner).sdf)
 
 # Files are copied, never linked, so that the folder can be handed on alone.
 # arguments: level, entry

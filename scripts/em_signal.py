@@ -468,7 +468,7 @@ def table_net(words, clocks):
 
 def describe(entry):
     return (f"{entry['net']}  driver {entry['driver']} ({entry['cell']})  fanout {entry['fanout']}  "
-            f"C {entry['total_fF']:.1f} fF  D {entry['used_density']:.3e}/s{entry['bound']}  "
+            f"C {entry['total_fF']:.1f} fF  D {entry['used_density']:.3e}/s  "
             f"I {entry['current']:.4f} mA  limit {entry['limit']:.2f} mA by {entry['limited_by']}  "
             f"ratio {entry['ratio']:.3f}")
 
@@ -494,19 +494,11 @@ def check_level(table_path, def_path, technology, scale, failures):
     if annotated < 0.95 * pins:
         failures.append(f"{level}: the dump annotates {annotated} of {pins} pins, under 95%")
 
-    # The timing tool passes no activity from the dump on past the outputs of memories and
-    # partitions, though the dump holds them. Such nets take two transitions a cycle of the
-    # fastest clock, as many as a clock makes, and gated clocks are taken as ungated.
-    fastest = min(table["clocks"], key=lambda clock: table["clocks"][clock])
-    bound = 2.0 / table["clocks"][fastest]
-
-    # current and limit of each net
+    # current and limit of each net, gated clocks taken as ungated
     checked = []
     unrouted = 0
-    bounded = 0
     densest = {}
     for entry in table["nets"]:
-        entry["bound"] = ""
         if entry["clock"] != "-":
             entry["used_density"] = max(2.0 / table["clocks"][entry["clock"]], entry["density"])
             if entry["origin"] == "vcd" and entry["density"] > densest.get(entry["clock"], (0.0, ""))[0]:
@@ -514,9 +506,8 @@ def check_level(table_path, def_path, technology, scale, failures):
         elif entry["origin"] in DUMP_ORIGINS:
             entry["used_density"] = entry["density"]
         else:
-            entry["used_density"] = bound
-            entry["bound"] = " (bound)"
-            bounded += 1
+            failures.append(f"{level} net {entry['net']} has no activity from the dump (origin {entry['origin']})")
+            continue
         entry["current"] = scale * entry["total_fF"] * 1e-15 * SUPPLY * entry["used_density"] * 1e3
 
         if entry["net"] in layout.broken:
@@ -550,8 +541,6 @@ def check_level(table_path, def_path, technology, scale, failures):
     print(f"{level}: {len(checked)} nets checked of {len(table['nets'])} driven nets in the table, "
           f"{unrouted} without loads or wires, at {scale:g} times the full-load current")
     print(f"  activity of {table.get('scope', '?')}, {annotated} of {pins} pins from the dump")
-    if bounded:
-        print(f"  {bounded} nets without activity from the dump take two transitions a cycle of {fastest}")
     for clock, period in sorted(table["clocks"].items()):
         line = f"  clock {clock} {period * 1e9:.3f} ns, its nets take {2.0 / period:.4e} transitions/s"
         if clock in densest:

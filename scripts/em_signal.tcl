@@ -4,12 +4,11 @@ set memories $::env(EM_MEMORIES)
 set scan_port $::env(EM_SCAN_PORT)
 set started [clock milliseconds]
 
-# slow corner, as the extraction with the largest capacitance
+# Slow corner, as the extraction with the largest capacitance. The memories and the
+# partition are read without their clock-to-output arcs, through which the timing tool
+# passes no activity from the dump.
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $memories {
-  read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
-}
-foreach lib $::env(EM_BLOCK_LIBS) {
+foreach lib [concat $::env(EM_MEMORY_LIBS) $::env(EM_BLOCK_LIBS)] {
   read_liberty $lib
 }
 read_verilog $::env(EM_NETLIST)

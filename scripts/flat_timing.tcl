@@ -155,6 +155,13 @@ foreach sdc $::env(CHECK_SDC) {
   }
 }
 
+# delays for the timing simulation, as the timer computes them from the parasitics, before the
+# derates of the checks below
+if {[info exists ::env(CHECK_SDF)]} {
+  write_sdf -divider . -digits 4 -no_timestamp $::env(CHECK_SDF)
+  say "wrote $::env(CHECK_SDF)"
+}
+
 # sign-off derates, on cells and nets alike
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -early -net_delay 0.95

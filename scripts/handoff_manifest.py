@@ -166,7 +166,7 @@ def main():
             digest = sha256(path)
             if target != 'handoff' and (not os.path.isfile(source) or sha256(source) != digest):
                 faults.append(f'{name} differs from its source {source}')
-        if target in ('power-ratio', 'ir-maps', 'check-em'):
+        if target in ('power-ratio', 'ir-maps', 'check-em', 'sdf'):
             readers = [target]
         else:
             readers = checked.get(source, ['none'])

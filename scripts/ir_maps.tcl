@@ -16,10 +16,11 @@ foreach lef $::env(IR_BLOCK_LEFS) {
 }
 read_def $::env(IR_DEF)
 
-# typical corner, as for the power ratios
+# typical corner, as for the power ratios, and the memories without their clock-to-output
+# arcs, so that the dump's activity reaches their outputs
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master $::env(IR_MEMORIES) {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+foreach lib $::env(IR_MEMORY_LIBS) {
+  read_liberty $lib
 }
 set ::clock_tree_built 1
 read_sdc $::env(IR_SDC)
@@ -59,6 +60,26 @@ if {![regexp {vcd\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+
 puts "$level activity from the dump on $annotated of [expr {$annotated + $missing}] pins"
 if {$annotated < 0.95 * ($annotated + $missing)} {
   error "the dump annotates under 95% of the pins"
+}
+
+# Every driven net must take its activity from the dump, a constant or a clock.
+set origins {}
+set without {}
+foreach net [get_nets *] {
+  if {[$net is_power] || [$net is_ground]} {
+    continue
+  }
+  foreach driver [sta::net_driver_pins $net] {
+    set origin [lindex [get_property $driver activity] 2]
+    dict incr origins $origin
+    if {$origin ni {vcd constant clock}} {
+      lappend without [get_full_name $driver]
+    }
+  }
+}
+puts "$level driven nets by the origin of their activity: $origins"
+if {[llength $without] > 0} {
+  error "[llength $without] driven nets without activity from the dump, the first: [lrange $without 0 4]"
 }
 if {$level eq "top"} {
   dict for {name power} $partition_power {

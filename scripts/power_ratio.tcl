@@ -4,9 +4,12 @@ file mkdir $reports
 
 # typical corner
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-foreach master {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-                RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist} {
-  read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
+
+# The memories' Liberty is read from copies without the clock-to-output arcs. The tool
+# carries activity along combinational arcs only, so through those arcs no activity from
+# the dump would reach the memory outputs or the logic behind them.
+foreach lib $::env(POWER_MEMORY_LIBS) {
+  read_liberty $lib
 }
 
 # final netlists, the partition linked in as a module
@@ -36,6 +39,149 @@ if {[llength $memories] != 18} {
   error "expected 18 memories, found [llength $memories]"
 }
 
+# Read one dump and keep the reader's own figure for each pin that it matched, from its
+# debug output, so that the analysis can be held to the dump.
+proc read_dump {load vcd} {
+  sta::set_debug read_vcd 1
+  sta::redirect_string_begin
+  read_vcd -scope $::env(POWER_SCOPE) $vcd
+  set reading [sta::redirect_string_end]
+  sta::set_debug read_vcd 0
+  set dump {}
+  foreach line [split $reading "\n"] {
+    if {[regexp {^read_vcd: (\S+) transitions (\S+) activity (\S+) duty (\S+)$} $line -> pin transitions density duty]} {
+      dict set dump $pin [list $transitions $density $duty]
+    } elseif {[string trim $line] ne ""} {
+      puts "$load $line"
+      if {[regexp {Warning 145[023]} $line]} {
+        puts "FAIL $load dump: [string trim $line]"
+        incr ::activity_failures
+      }
+    }
+  }
+  return $dump
+}
+
+# Every driven net of the flat design once, by its driver pin, with the kind of driver.
+proc driver_kinds {} {
+  global partitions
+  set leaving {}
+  foreach net [get_nets *] {
+    foreach pin [sta::net_driver_pins $net] {
+      dict set leaving [get_full_name $pin] 1
+    }
+  }
+  set drivers {}
+  foreach net [get_nets -hierarchical *] {
+    foreach pin [sta::net_driver_pins $net] {
+      set name [get_full_name $pin]
+      if {[dict exists $drivers $name]} {
+        continue
+      }
+      if {[$pin is_top_level_port]} {
+        set kind "top input port"
+      } else {
+        set cell [get_property [$pin instance] ref_name]
+        if {[string match RM_IHPSG13_* $cell]} {
+          set kind "memory output"
+        } elseif {[string match sg13g2_tie* $cell]} {
+          set kind "tie cell"
+        } elseif {[dict exists $leaving $name] && [lindex [split $name /] 0] in $partitions} {
+          set kind "partition output"
+        } elseif {[sta::is_clock $pin]} {
+          set kind "clock tree"
+        } else {
+          set kind "standard cell"
+        }
+      }
+      dict set drivers $name [list $pin $kind]
+    }
+  }
+  return $drivers
+}
+
+# The analysis must take every driven net's activity from the dump. A net held constant
+# by a tie cell or by the constraints counts when the dump never changes it either, and a
+# clock net on the analysis's own figure of two transitions a cycle counts when the dump
+# gives the same within 1%. Each such net is listed in the window's activity report.
+proc check_activity {load dump} {
+  global drivers reports
+  set kinds {"standard cell" "clock tree" "memory output" "partition output" "top input port" "tie cell"}
+  set counts {}
+  set listed {}
+  set missing {}
+  dict for {name entry} $drivers {
+    lassign $entry pin kind
+    lassign [get_property $pin activity] density duty origin
+    dict incr counts "$kind nets"
+    if {![dict exists $dump $name]} {
+      dict lappend missing [list $kind "absent from the dump"] $name
+      continue
+    }
+    lassign [dict get $dump $name] transitions dumped
+    set agrees [expr {abs($density - $dumped) <= 0.01 * max($density, $dumped) + 1.0}]
+    if {$origin eq "vcd"} {
+      dict incr counts "$kind vcd"
+      if {!$agrees} {
+        dict incr counts "$kind clamped"
+        lappend listed [list $kind $name $origin $density $dumped "clamped by the analysis to one transition a slew"]
+      }
+    } elseif {$origin eq "constant" && $transitions == 0} {
+      dict incr counts "$kind constant"
+      lappend listed [list $kind $name $origin $density $dumped "held constant, no transition in the dump"]
+    } elseif {$origin eq "constant"} {
+      dict lappend missing [list $kind "constant in the analysis but switching in the dump"] $name
+    } elseif {$origin eq "clock" && $agrees} {
+      dict incr counts "$kind clock"
+      lappend listed [list $kind $name $origin $density $dumped "clock figure of the constraints, the dump's within 1%"]
+    } elseif {$origin eq "clock"} {
+      dict lappend missing [list $kind "on a clock figure of the constraints that differs from the dump"] $name
+    } else {
+      dict lappend missing [list $kind "without activity from the dump (origin $origin)"] $name
+    }
+  }
+
+  set total 0
+  set annotated 0
+  foreach kind $kinds {
+    if {![dict exists $counts "$kind nets"]} {
+      continue
+    }
+    set nets [dict get $counts "$kind nets"]
+    set line [format "%s activity, %s: %d nets" $load $kind $nets]
+    foreach {key words} {vcd "from the dump" constant "held constant" clock "on the clock figure"
+                         clamped "of them clamped"} {
+      if {[dict exists $counts "$kind $key"]} {
+        append line ", [dict get $counts "$kind $key"] $words"
+        if {$key ne "clamped"} {
+          incr annotated [dict get $counts "$kind $key"]
+        }
+      }
+    }
+    puts $line
+    incr total $nets
+  }
+  puts "$load activity agrees with the dump on $annotated of $total driven nets"
+
+  set report [open $reports/activity_$load.rpt w]
+  puts $report "$load window, driven nets whose activity is not simply the dump's"
+  puts $report "kind\tnet driver\torigin\tdensity\tdump\treason"
+  foreach entry $listed {
+    lassign $entry kind name origin density dumped reason
+    puts $report [format "%s\t%s\t%s\t%.4e\t%.4e\t%s" $kind $name $origin $density $dumped $reason]
+  }
+  dict for {key names} $missing {
+    lassign $key kind reason
+    foreach name $names {
+      puts $report "$kind\t$name\t-\t-\t-\t$reason"
+    }
+    puts "FAIL $load $kind nets $reason: [llength $names]"
+    puts "$load $kind nets $reason, the first: [lrange [lsort $names] 0 4]"
+    incr ::activity_failures
+  }
+  close $report
+}
+
 # Standard-cell power of one window, written to its report. The design's total less the
 # memories is taken, so that macro power never hides in a cell group of the report.
 proc window_power {load vcd} {
@@ -43,27 +189,11 @@ proc window_power {load vcd} {
   if {![file readable $vcd]} {
     error "no activity file $vcd"
   }
-  read_vcd -scope $::env(POWER_SCOPE) $vcd
+  check_activity $load [read_dump $load $vcd]
 
   sta::redirect_string_begin
   report_activity_annotation
   set annotation [sta::redirect_string_end]
-  set counts {}
-  foreach line [split $annotation "\n"] {
-    if {[regexp {^(\w+)\s+(\d+)$} [string trim $line] -> origin count]} {
-      dict set counts $origin $count
-    }
-  }
-  if {![dict exists $counts vcd] || ![dict exists $counts unannotated]} {
-    error "activity annotation of $load not understood:\n$annotation"
-  }
-  set annotated [dict get $counts vcd]
-  set total [tcl::mathop::+ {*}[dict values $counts]]
-  set share [expr {100.0 * $annotated / $total}]
-  puts [format "%s activity from the dump on %d of %d pins (%.1f%%)" $load $annotated $total $share]
-  if {$share < 95.0} {
-    error "$load window annotates only [format %.1f $share]% of the pins"
-  }
 
   set scene [sta::cmd_scene]
   set design [lindex [sta::design_power $scene] 3]
@@ -114,6 +244,9 @@ proc window_power {load vcd} {
   }
   return $cells
 }
+
+set drivers [driver_kinds]
+set activity_failures 0
 
 # full load, and each partition's share of it for the drop analysis
 set full [window_power full $::env(POWER_FULL_VCD)]
@@ -176,7 +309,7 @@ foreach load {idle partial} power [list $idle $partial] limit {15.0 40.0} {
     set status 1
   }
 }
-if {$status || $selected} {
+if {$status || $selected || $activity_failures} {
   exit 1
 }
 puts "power ratios pass"

@@ -90,6 +90,7 @@ def main():
     parser.add_argument('--pending', required=True)
     parser.add_argument('--steps', help='summary of the release steps, PASS or FAIL and a name a line')
     parser.add_argument('--judged', action='append', default=[], help='a step whose failure the reports judge')
+    parser.add_argument('--open', action='append', default=[], help='a step that fails as a listed miss')
     args = parser.parse_args()
     faults = []
 
@@ -134,11 +135,21 @@ def main():
         if not lines:
             faults.append(f'step summary {args.steps} lists no step')
         for fields in lines:
+            if fields[0] == 'PASS' and len(fields) > 1 and fields[1] in args.open:
+                faults.append(f'step {fields[1]} is listed as open but passed')
+                continue
             if fields[0] in ('PASS', 'SIGNOFF'):
                 continue
             if fields[0] == 'FAIL' and len(fields) > 1 and fields[1] in args.judged:
                 continue
+            if fields[0] == 'FAIL' and len(fields) > 1 and fields[1] in args.open:
+                print(f'open: step {fields[1]} failed, a listed miss')
+                continue
             faults.append(f'step failed: {" ".join(fields)}')
+        named = {fields[1] for fields in lines if len(fields) > 1}
+        for step in args.open:
+            if step not in named:
+                faults.append(f'step {step} is listed as open but did not run')
 
     for fault in faults:
         print(f'FAIL {fault}')
