@@ -1233,13 +1233,15 @@ timing-sim: sdf
 # the cores that it leaves free: the testbench's runs but the three longest (workload, settle
 # and errors), the reset check with every reset together, and scan shift, at both corners.
 # The rest of the set takes about as long again as the partition's run, so it runs with
-# make timing-sim on the release's own build once the release is cut.
+# make timing-sim on the release's own build once the release is cut. The reset check and
+# the shift share their SDF copies, which are made first, so that the two can run side by side.
 TIMING_SIM_RELEASE_RUNS := latency idle partial resets stall axi bist interp
 
 timing-sim-release: sdf
 	$(MAKE) --no-print-directory check-scan
 	status=0; \
 	$(MAKE) --no-print-directory timing-sim-bench TIMING_SIM_RUNS="$(TIMING_SIM_RELEASE_RUNS)" || status=1; \
+	$(MAKE) --no-print-directory $(foreach corner,slow fast,$(BUILD)/timing_sim/scan/btt_top_$(corner).sdf) || status=1; \
 	$(MAKE) --no-print-directory -j2 timing-sim-reset timing-sim-scan TIMED_ORDERS=together \
 	  TIMED_SCAN_RUNS="$(foreach corner,slow fast,$(BUILD)/timing_sim/scan/shift-$(corner))" || status=1; \
 	exit $$status
