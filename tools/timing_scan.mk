@@ -150,15 +150,15 @@ $(foreach corner,$(TIMED_CORNERS),$(eval $(call timed_shift_rule,$(corner))))
 # at each corner, and the same without delays for the reference, with the slow corner's port
 # timing, which without delays only orders the ports' changes between the edges.
 #
-# The random load leaves the BIST controllers in states that operation never reaches, so a
-# memory's BIST enable can change at an edge where the memory is accessed. The timer checks
-# no arc on that pin, and the timed model takes the new enable where the model without delays
-# takes the old one. The reference used for the verdict therefore makes such an access
-# unknown, and its bits are left out and counted; the comparison with the plain reference
-# is kept beside it.
+# The random load puts the BIST controllers and memory ports in states that operation never
+# reaches: a memory's BIST enable can change at an edge where it is accessed, and the two
+# ports of a two-port memory can write and read one word at one edge. No timing check covers
+# either, and the timed models settle them by picoseconds of their delayed clocks where the
+# models without delays take the old values. The reference of the verdict makes such accesses
+# unknown, so their bits are left out and counted; the plain reference is compared beside it.
 TIMED_CAPTURE_ARGS = +chains=$(SCAN)/top/expected.txt +seed=$(TIMED_SEED) $(TIMED_PERIODS) $(call timed_ports,$(1))
 TIMED_CAPTURE_SHOW := ^(loaded|launch|memories|memory|scan_out|chain|MISMATCH|CAPTURE)
-TIMED_REFERENCE_reference := +select_change_unknown
+TIMED_REFERENCE_reference := +undefined_unknown
 TIMED_REFERENCE_plain :=
 
 define timed_reference_rule
