@@ -48,12 +48,12 @@ module btt_sram_1p_bench #(
   end
 
   task automatic spoil();
-    if (btt_timing_pkg::select_change_unknown && edge_time == select_time) begin
+    if (btt_timing_pkg::undefined_unknown && edge_time == select_time) begin
       #0;
       SRAM_1P_behavioral_bm_bist.dr_r <= 'x;
       for (int address = 0; address < WORDS; address++)
         SRAM_1P_behavioral_bm_bist.memory[address] <= 'x;
-      btt_timing_pkg::select_changes++;
+      btt_timing_pkg::undefined_accesses++;
     end
   endtask
 

@@ -6,9 +6,9 @@ package btt_timing_pkg;
   bit fill_read_registers = 1'b1;
   int memories_filled = 0;
 
-  // memory accesses at an edge where the BIST enable changes
-  bit select_change_unknown = 1'b0;
-  int select_changes = 0;
+  // memory accesses whose outcome the models leave to the order of events
+  bit undefined_unknown = 1'b0;
+  int undefined_accesses = 0;
 
   // register states
   event count_registers;

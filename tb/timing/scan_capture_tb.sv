@@ -208,7 +208,7 @@ module scan_capture_tb;
     $fclose(file);
     state = btt_timing_pkg::seed_from(seed, "scan_capture_tb");
     btt_timing_pkg::fill_seed = seed;
-    btt_timing_pkg::select_change_unknown = $test$plusargs("select_change_unknown");
+    btt_timing_pkg::undefined_unknown = $test$plusargs("undefined_unknown");
 
     // power-up: test mode set, memories filled, the TAP reset, clocks low
     wait_until(clock_latency_ns + test_mode_max_ns);
@@ -288,8 +288,9 @@ module scan_capture_tb;
     if (filled_at_power_up == 0 || filled_after_load != filled_at_power_up)
       $fatal(1, "CAPTURE FAIL the memories were not all filled twice");
 
-    if (btt_timing_pkg::select_change_unknown)
-      $display("memory accesses made unknown at a change of their BIST enable: %0d", btt_timing_pkg::select_changes);
+    if (btt_timing_pkg::undefined_unknown)
+      $display("memory accesses made unknown at a change of their BIST enable or a collision: %0d",
+               btt_timing_pkg::undefined_accesses);
 
     // Without delays scan_out moves with the edge itself, inside its window, so only a timed
     // run is held to it.
