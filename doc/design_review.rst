@@ -24,7 +24,7 @@ First review
      - serious
      - Records carry a settled bit; an unsettled record stores its magnitude with a zero count and never flags.
      - ``settle``; four-state simulation with ``flag_unstable`` known whenever ``flag_valid`` is high
-     - passes: ``settle`` in the four-state simulator fails on any unknown flag field while ``flag_valid`` is high, and the four-state reset check (``make xcheck``) finds no control output unknown after reset
+     - passes: ``settle`` in the four-state simulator fails on any unknown flag field while ``flag_valid`` is high, and the four-state reset check (``make xcheck``) finds no control output unknown after reset; ``settle`` and the reset check from a random start also pass on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - DR-2
      - The queue and the record had no bunch field, so one missing sample shifted every later bunch onto its neighbour.
      - serious
@@ -36,25 +36,25 @@ First review
      - serious
      - Slots follow the bunch clock from the marker; turn errors and overflows clear a live plane at the next marker; the queue holds 48 entries. A missing valid in a live plane is now processed as position 0 (second review, case 2).
      - ``errors``; ``idle``
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - DR-4
      - BIST started with planes running takes the macros mid-access; a closed plane gate blocked BIST; ``rst_n`` left the request pending.
      - serious
      - Start accepted only with every plane disabled and the tracker idle; BIST has its own gate term; memory enables low a cycle around each BIST enable edge; ``rst_n`` aborts; the next enable clears.
      - ``bist``; BIST of all 18 memories on the final netlist
-     - passes on RTL and on the flat final netlist, 18 of 18 memories (``make bist-netlist``)
+     - passes on RTL and on the flat final netlist, 18 of 18 memories (``make bist-netlist``), and with SDF and the memories' timing checks at both corners (run record Timing simulation of the final netlist)
    * - DR-5
      - Disabling a plane with a record offered let the top take the stale record again and again; old entries were applied on re-enable.
      - serious
      - Disabling stops intake, drains the queue and pipeline and drops the offered record before the gates close; the top ignores a disabled plane.
      - ``axi`` (disable mid-turn, ``aresetn`` alone)
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - DR-6
      - The mask could be written only while its gate was closed; ``rst_n`` reset it while the enable survived; the AXI slave answered before the partitions left reset.
      - serious
      - Configuration group with its own gate and reset; the AXI slave waits for every partition's reset-done.
      - ``axi``; ``resets`` (write in the first cycle after ``rst_n``)
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - DR-7
      - Partition pins on the west edge sent 300 to 360 nets down a 36 um channel of about 98 usable tracks.
      - serious
@@ -72,13 +72,13 @@ First review
      - minor
      - Table with the parity wait and beats; latency measured in a run with one plane active.
      - ``latency`` prints the figure that the locked goal holds to 40
-     - passes: 33 cycles
+     - passes: 33 cycles, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - DR-10
      - An AXI read and a write-back of one growth history word in one cycle are not resolved by the macro.
      - minor
      - The read waits one cycle.
      - ``axi``; assertion in the growth history wrapper
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - DR-11
      - The skew between ``clk`` and ``aclk`` was unbounded.
      - minor
@@ -104,25 +104,25 @@ Second review
      - serious
      - Offset B / (A + B) towards the larger neighbour, with linear magnitudes from integer square roots on the result path; the flag path keeps squared magnitudes.
      - ``interp`` (cosine at 9.25 bins, mean over 16 phases within 0.0005 bins; several offsets against the model)
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - SR-2
      - One lost bunch made its plane clear at every turn, so no record of the other 63 bunches ever settled.
      - serious
      - A live plane processes a missing masked sample as position 0 and resets only that bunch's fill count; a turn without any valid sample clears the plane and leaves it idle.
      - ``errors`` (missing valid, then a turn without samples)
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - SR-3
      - ``aresetn`` cleared the register file asynchronously while ``clk`` registers read it, so a plane enable or the growth ratio could change inside their setup window.
      - serious
      - Both functional resets are synchronized for assertion and release and act synchronously, with the clock gates held open; minimum lengths are specified.
      - ``resets`` (each reset alone in mid-traffic, all at minimum length, a reset in each cycle of a transfer)
-     - passes
+     - passes, also on the final netlist with SDF at both corners, where the reset check applies each reset alone and all three together from a random start (run record Timing simulation of the final netlist)
    * - SR-4
      - A plane enabled during BIST ran its clear while the memories listened to their BIST ports, and kept the test patterns in its bins.
      - serious
      - Plane enables and history reads are held while BIST runs and for its guard cycle.
      - ``bist`` (enable written during BIST, then compared with the model)
-     - passes
+     - passes, also on the final netlist with SDF at both corners (run record Timing simulation of the final netlist)
    * - SR-5
      - With coefficients of magnitude below one, a steady tone at a bin centre faded to 36% in 50,000 turns and left a 64% residue after it stopped.
      - serious

@@ -172,8 +172,9 @@ Power
 -----
 
 The chip's TopMetal2 grid must carry into each tap at least the current below, which ``make check-em`` takes from the drop analysis of ``make ir-maps`` at 1.25 times full-load power.
-Full load there is the 160.44 mW of the project's own flat power run, with activity from the testbench on the flat final netlist at the typical corner, so each rail carries 167.1 mA in all (run record Electromigration of the supply grids and signal nets).
-The west taps carry the most, up to 40.89 mA.
+Full load there is the 161.29 mW of the project's own flat power run, with every driven net's activity from the testbench on the flat final netlist at the typical corner, so each rail carries 168.0 mA in all (run records Electromigration of the supply grids and signal nets, and Power ratios and drop maps).
+The west taps carry the most, up to 41.11 mA.
+With the typical corner's delays in the activity, glitches raise full load by about a quarter and the largest tap current to 49.36 mA (201.4 mA a rail), a figure measured once and not held to the release's checks.
 
 .. list-table:: Tap currents at 1.25 times full load
    :header-rows: 1
@@ -182,24 +183,24 @@ The west taps carry the most, up to 40.89 mA.
      - ``VDD`` (mA)
      - ``VSS`` (mA)
    * - North, x = 617.64 um
-     - 30.48
-     - 31.66
+     - 30.65
+     - 31.84
    * - North, x = 1852.56 um
-     - 31.38
-     - 30.27
+     - 31.56
+     - 30.44
    * - North, x = 3087.48 um
-     - 30.61
-     - 31.41
+     - 30.77
+     - 31.57
    * - West, beside ``u_plane2``
-     - 38.29
-     - 40.89
+     - 38.48
+     - 41.11
    * - West, beside ``u_plane3``
-     - 36.37
-     - 32.87
+     - 36.57
+     - 33.05
 
 The same check holds every wire and via of the block's grid, and every signal net, to the current-density limits of the kit's process specification (section Maximum Current Densities), which hold for 11 years at 105 C.
 The specification of the block gives no mission profile, and its slow timing corner is at 125 C, so the chip must judge the block's ratios against its own profile.
-At 1.25 times full load the highest ratio of current to limit in the grid is 0.400, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.306 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
+At 1.25 times full load the highest ratio of current to limit in the grid is 0.402, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.308 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
 In the signal nets the highest ratio is 0.322, on a clock net of the top at a single Via4 cut, by a bound that takes all of a net's charge through its driver's weakest wire and via.
 The memories' own grids and currents are the kit's, and figures next to their pins are estimates from their typical Liberty.
 
@@ -473,16 +474,17 @@ Where the notch's part of each such window holds 25% of Activ and of each of Met
 Delivered views
 ---------------
 
-``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), the drop maps per rail with their worst figures, and the current-density reports of the grid (each level) and the signal nets (with the top), whose top grid report gives each tap's current.
+``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), the drop maps per rail with their worst figures, SDF at the slow and fast corners, and the current-density reports of the grid (each level) and the signal nets (with the top), whose top grid report gives each tap's current.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
 The top may also be handed off from a sign-off run that is open only on items that ``signoff/pending`` lists, and its manifest then says that it is not signed off and names those items.
 ``make release`` runs ``make signoff`` with the top's release-bar run and the partition's beside the top's sign-off run, then a gate, then the hand-off.
 The gate reads each run's ``report.json`` and passes when the partition gives SIGNOFF PASS at the release bars, the top gives SIGNOFF PASS or OPEN, the top's release-bar run fails only on listed items, both top runs read the same files, and every other step passed.
+Release 1.4 is the hand-off of commit 936e6b9, with the layouts of release 1.3, SDF at the slow and fast corners added, and the power, drop and current-density reports read with every driven net's activity (run record Release 1.4).
 Release 1.3 is the hand-off of commit a8c9377, with the layouts of release 1.2 and the current-density reports added, and the top open on the density windows over the notch (run record Release 1.3).
 Release 1.2 is that of commit cbeb9f8, the first from the filled layouts (run record Release 1.2).
 Release 1.1 is that of commit 67e3fe6, built from an empty build folder and signed off at both levels (run record Release 1.1); release 1.0 was that of commit d7f9f1c.
 
-Every view of releases 1.2 and 1.3 comes from the filled layouts.
+Every view of releases 1.2, 1.3 and 1.4 comes from the filled layouts.
 The GDS holds the metal and Activ fill, the decap and filler cells and, at the top, the L outline as a prBoundary shape, and the top's LEF gives the L on the OVERLAP layer.
 The gate netlists leave out the filler and decap cells, because those join only the supply nets: the partition holds 33,958 decap and 52,935 filler cells, and the top 12,675 and 26,954.
 They stand in the GDS, and sign-off's LVS compared the GDS with the routed database, which holds them, so a chip-level LVS that starts from these netlists must take them as physical-only cells.
@@ -492,6 +494,12 @@ The SPEF files come from the flow's own extraction of the filled routed database
 That extraction counts fill on a wire's own layer and on the layers above and below it, as capacitance to ground only and at about 35 to 46% of what grounded shapes of the same size add (run record Fill in the flow's extraction).
 The files therefore hold more capacitance than the layout without fill and most likely less than the floating fill of the silicon, and an extraction of the GDS at the chip should replace them.
 Sign-off's extraction, from which its timing came, leaves the fill out.
+Each level's hand-off also carries SDF at the slow and the fast corner, written by ``make sdf``.
+The top's files (``btt_top_slow.sdf``, ``btt_top_fast.sdf``) cover the flat design, the top with its four partitions, and come from the session of flat timing (``make check-flat``), so the nets at the partitions' pins carry their real delays.
+The partition's files (``btt_plane_slow.sdf``, ``btt_plane_fast.sdf``) cover it alone, from its own netlist and extraction.
+The slow files (1.08 V, 125 C) come from the extraction with fill, which holds more capacitance than the layout without it, and the fast files (1.32 V, -40 C for the cells and -55 C for the memories) from the extraction without fill, on which flat hold is least (run record Fill in the flow's extraction).
+Each file gives its corner's delays as minimum and maximum, without the derates of sign-off.
+The timing simulation of the flat netlist runs on the top's files (run record Timing simulation of the final netlist).
 The partition's views are built by ``make views-plane`` under ``build/btt_plane/views`` and the top's by ``make views-top`` under ``build/btt_top/views``, each GDS by ``make gds-plane`` and ``make gds-top`` as ``6_final.gds`` beside them.
 Each timing view is written in a session with its corner alone, from the constraints without their driving cells.
 The partition's LEF blocks every routing layer over the partition except TopMetal1 above its supply straps, where the level above lays its own TopMetal1 over them.

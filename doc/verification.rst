@@ -113,6 +113,19 @@ Each case must fail in exactly the memories built on that core, and together the
 The BIST result rests on the kit's functional SRAM models, so it shows the BIST logic and its connections to the macros, and not the macros' own bit cells.
 The netlist BIST run covers 143 us of simulated time.
 
+Timing simulation
+~~~~~~~~~~~~~~~~~
+
+The same flat netlist also runs with SDF of the routed layouts at the slow corner (maximum delays, extraction with fill) and the fast corner (minimum delays, extraction without fill), with the kit's timed cell and memory models and every timing check on: setup, hold, recovery, removal and pulse width, with negative limits, and a violation makes its register unknown (``make timing-sim``, run record Timing simulation of the final netlist).
+The SDF comes from the flat timing session (``make sdf``), and an annotation check fails on any cell, path, net or check of the netlist that does not take its value from the file, except two kinds listed with their reasons.
+The checks are off only on the data pins of the synchronizers' eight first-stage registers, which a query finds from the wrappers.
+
+A harness beside the locked testbench clocks the netlist so that the constraints' reference register sees the testbench's edges, makes each synchronous input unknown from its minimum to its maximum input delay, and holds each output to be stable and known inside its output window.
+Every run of the testbench passes this way at both corners, with the FIGURE lines of the RTL.
+The reset check runs on a new testbench that loads a random state through the chains and then applies every reset alone and all three together, and scan runs a shift through every chain at 25 MHz and a capture test of two ``clk`` pulses at 120 MHz between a random load and the unload, compared with the same sequence without delays.
+``make signoff`` runs a named subset (``make timing-sim-release``) beside the partition's sign-off run, and the whole set runs with ``make timing-sim``.
+``make timing-sim-bad`` must fail on a ``clk`` of 6.5 ns, an SDF without ``u_plane2``, the slow corner's port timing at the fast corner, a reset run from X, and capture unloads with a flipped bit, an unknown bit and two chains swapped.
+
 Scan shift
 ----------
 
@@ -122,7 +135,7 @@ It fails where a chain stops, forks or ends on another port, where its length di
 The testbench (``tb/scan_shift_tb.sv``) then holds ``test_mode`` and ``scan_en`` high with every reset inactive, runs the clocks at the shift constraints' period, and shifts a random stream 64 bits longer than the longest chain through all chains at once.
 Each bit must appear at ``scan_out`` exactly the chain's length later, and a loaded pattern must come out again after the clocks stop for eight cycles.
 The run is in four states, so an unknown bit after the first pass fails too.
-The netlist runs without delays, so the check covers order and connection, and shift timing is left to the sign-off's shift mode.
+The netlist runs without delays, so the check covers order and connection; the timing simulation shifts the same way with SDF at both corners, and adds a capture test.
 
 .. list-table::
    :header-rows: 1
@@ -238,8 +251,11 @@ Known weaknesses
 
 - Memory selects in idle are not visible at the ports, so the testbench does not check them; the power-ratio script checks every SRAM enable over the idle window on the final netlist.
 - Turn errors during clearing and waiting, the clear count straight after ``rst_n`` and counter saturation at 65535 are not checked.
-- The netlist simulations (scan shift, reset check, BIST, activity) run without delays, so they cover connection and order, not timing.
-- The scan chains are checked by shifting only; no test patterns are generated and no fault coverage is measured.
+- The timing simulation drives each input at the testbench's own time where that lies after the input's maximum delay (``smp*`` by 1.167 ns, ``tms`` and ``tdi`` by about 14.5 ns), and shows an unknown value in between, so a new value between the maximum delay and that time is not emulated. Neither the 100 ps that the constraints allow between ``clk`` and ``aclk`` nor the derates and clock uncertainty of sign-off are in it, and its first reset cycles are shorter than the period by up to half the clock's arrival (run record Timing simulation of the final netlist).
+- The SDF writer gives every register's reset arc a falling delay of zero, where the timer computes about 0.38 ns at the slow corner, so in the timing simulation a reset reaches Q at once. Only the JTAG TAP and its reset synchronizer drive their reset pins.
+- The kit's memory Liberty has no read arc from the test clocks, so the timing simulation gives those paths the functional clock's read delay, an estimate. At the slow corner the memories' checks cannot be met exactly by one delayed clock, and the simulator widens their windows, which can only add violations.
+- The BIST and scan-shift netlist checks and the activity runs for power run without delays, and the activity with the typical corner's delays was measured once, not in every release (run record Power ratios and drop maps).
+- The scan chains are checked by shifting and by one random capture pattern (seed 1, one launch and capture pair); no test patterns are generated and no fault coverage is measured. That capture, compared with the plain run without delays, fails at both corners (729 and 1,623 mismatches) on memory accesses that the random load makes and operation never does: a BIST enable that changes at an accessed edge, and both ports of a two-port memory on one word at one edge. No timing check covers either, and the models settle them by picoseconds. The verdict leaves those bits out and counts them (4,036 of 22,087), and passes from commit 918bd6b; on the release commit of release 1.4 its reference still took the two-port case as the plain run does, and the fast corner failed on 977 bits. Loading the BIST controllers idle in the pattern was not tried. No constraint mode times capture at 120 MHz with ``test_mode`` high, which only switches the static reset bypasses and opens the clock gates (run record Timing simulation of the final netlist).
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
 - The balance of the top's tree cannot bring both corners to zero, because a buffer stage scales by about 2.35 between the corners and the offsets it corrects by other ratios. On the layouts of release 1.1 the partitions' registers end 0.033 ns late at the fast corner and ``aclk``'s 0.039 ns early, against limits of 0.05 ns. The tree stage repeated from the placed top of commit 3c9c37d landed within the offset and spread limits but missed ``aclk``'s alignment by 0.001 ns at the slow corner and 0.008 ns at the fast corner (run record Top and flat design, balance of the clk tree).
 - Flat timing reads the partition's worst setup about 0.1 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules without fill and counts the fill, which sign-off's leaves out. Which of the two is nearer silicon was not checked (run records Plane partition, flat setup slack against sign-off, and Fill of both levels).
@@ -254,5 +270,7 @@ Known weaknesses
 - The partition's TopMetal1 straps carry no current in its own analysis, which holds its pins at the supply, and at the top each partition's current enters at its pins' centres, not along them as the cells draw it.
 - Signal nets are held to a bound on the average absolute current at the driver, from sign-off's extraction without fill, against the kit's DC limits. RMS and peak current are not checked, since the kit gives no limits for them. The flow's extraction with fill raises the worst ratios from 0.145 and 0.322 to 0.150 and 0.325, and the largest rise that the record Fill in the flow's extraction measured with grounded fill (1.68 times) would bring the worst to 0.55. No net needed the check piece by piece, which is not written, so a net over its bound fails.
 - Only the full-load window is checked for current density. Scan shift at 25 MHz and BIST, whose switching differs, were not analysed.
-- After reading the full-load dump, the timing tool gives no activity to the nets that memory outputs drive (300 in the partition), though the dump holds them. The current-density check takes them at two transitions a cycle. ``make power-ratio`` and the drop analysis read activity with the same tool, so their full-load and partial-load figures most likely count no switching on those nets; how much that leaves out was not measured. The idle window, in which no memory is selected, is not affected.
+- The power analysis reads the memories' outputs from the dump only through run-time copies of the memories' Liberty without their clock-to-output arcs, so those outputs have no slew of their own. A combinational arc in their place, which keeps the slews, changed full load by 0.002 mW (run record Power ratios and drop maps).
+- In the power run with the typical corner's delays, nets stay unknown until the clock tree settles and the register model then loses part of the random start, so 24,874 nets are unknown at the start of the full-load window and idle starts with 407,257 constant unknown nets. The analysis counts each change to or from an unknown value as half a transition.
+- The partition keeps five inverters that drive nothing (``make check-cell-loads``, listed open), and the top's balance follows the partition's timing views so closely that each fix tried moved the flat tree over its spread or ``aclk`` limit (run record Plane partition, cells that drive nothing).
 - TopMetal2 in the partition stands at 25.14% against 25%, and the partition's TopMetal2 rows fit only the top's present strap phases. A change of the top's floorplan or strap pitch must keep those phases (plan, Fill).

@@ -350,3 +350,11 @@ What was not checked
 - The even sharing of a via's current among its cuts beyond what the bound above covers: the analysis resolves the plates only along its own pieces, so a spread across a wide strap within one array is not seen.
 - The partition's TopMetal1 straps with the current drawn along them, since the top's analysis puts each partition's current at its pins' centres.
 - The lifetime at the block's own temperature: the limits hold for 105 C, and the chip must derate them for its profile.
+
+Every net's activity, release 1.4
+---------------------------------
+
+From release 1.4 the drop analysis and the signal-net check read the dump's activity on the nets that memory outputs and, at the top, the partitions' outputs drive, and a driven net without activity from the dump fails the check instead of taking two transitions a cycle (run record Power ratios and drop maps).
+In the release run of release 1.4 the top's worst grid piece rose from 0.400 to 0.402 (25.73 mA on the TopMetal2 strap at the west tap beside ``u_plane2``), its worst TopVia2 array from 0.306 to 0.308, and the largest tap current from 40.89 to 41.11 mA, 168.0 mA a rail.
+The partition's grid (0.148) and the worst signal nets (0.145 and 0.322) did not change, and the two nets that had taken the bound fell to 0.030 (``net5254``) and 0.002 (``_00109_``).
+``make check-em-bad`` at eight times the current now fails one net of the partition and nine of the top, where the bound had failed 76 at the top.

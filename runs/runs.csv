@@ -56,3 +56,12 @@ release_1_3,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from a
 release_1_3,btt_top,sign-off SIGNOFF OPEN and release bars SIGNOFF FAIL on the listed density windows over the notch alone; every own check passed; current-density check PASS (worst 0.400 grid and 0.322 signal net),1.132,0,0.062,sign-off,0,61 density window markers (listed in signoff/pending),537282,Release 1.3
 release_1_3_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release 1.3
 btt_top_antenna_strict_1_3,btt_top,antenna check with diffusions joined per metal on release 1.3's GDS (PASS),not run,not run,not run,not run,not run,0,not recorded,Release 1.3
+unloaded_cells_trial_1,btt_plane,flow through the views with the cells that fed scan inputs alone dropped at stitching (hold lost),0.661,0,0.035,flow's extraction,0,not run,not recorded,"Plane partition, cells that drive nothing"
+unloaded_cells_trial_2,btt_plane,routed database with the five inverters removed and their input nets routed again (hold lost),0.672,0,0.028,flow's extraction,0,not run,not recorded,"Plane partition, cells that drive nothing"
+unloaded_cells_trial_3,btt_top,trial 2 with the partition's repair round; top built again; flat tree spread 0.313 ns over its limit of 0.300 (FAIL),0.658,0,0.066,flat timing,0,not run,not recorded,"Plane partition, cells that drive nothing"
+unloaded_cells_trial_4,btt_top,trial 2 with hold alone repaired to 0.06 ns; top built again; flat spread 0.304 ns and aclk alignment +0.056 ns over their limits (FAIL),0.650,0,0.066,flat timing,0,not run,not recorded,"Plane partition, cells that drive nothing"
+power_every_net,btt_top,power ratios drop and current density with every driven net's activity from the dump (PASS; idle 10.2% partial 21.4% drop 1.141% and 1.252% grid 0.402),not run,not run,not run,not run,not run,not run,not recorded,Power ratios and drop maps
+power_timed_typical,btt_top,power ratios from activity with the typical corner's SDF (PASS; idle 8.1% partial 19.1% of 153.08 mW),not run,not run,not run,not run,not run,not run,not recorded,Power ratios and drop maps
+release_1_4,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; check-cell-loads open on 5 inverters that drive nothing,0.750,0,0.047,sign-off,0,0,not recorded,Release 1.4
+release_1_4,btt_top,sign-off SIGNOFF OPEN and release bars SIGNOFF FAIL on the listed density windows over the notch alone; timing simulation subset PASS; current-density check PASS (worst 0.402 grid and 0.322 signal net),1.132,0,0.062,sign-off,0,61 density window markers (listed in signoff/pending),537282,Release 1.4
+release_1_4_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release 1.4

@@ -5,13 +5,13 @@ Waterton-BTT is a four-plane bunch-by-bunch tune and instability tracker for a c
 Each plane keeps a 32-turn sliding DFT of eight bins for every filled bunch, finds the peak bin and sends it to the top, which interpolates the tune, tracks the peak's growth from turn to turn and flags unstable bunches.
 It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: the plane partition `btt_plane`, placed four times, and the top `btt_top`, with 18 SRAM macros in all.
 
-![The routed and filled top level of commit 8a5034c, whose GDS releases 1.2 and 1.3 ship unchanged, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
+![The routed and filled top level of commit 8a5034c, whose GDS releases 1.2 to 1.4 ship unchanged, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
 
 Status
 ------
 
-Release 1.3 is commit a8c9377, with the layouts of release 1.2 and the current-density checks added.
-One run of `make release THREADS=8` from an empty build folder on that commit built it (run record Release 1.3):
+Release 1.4 is commit 936e6b9, with the layouts of releases 1.2 and 1.3 (the same GDS), a timing simulation of the flat final netlist with SDF at the slow and fast corners, and power, drop and current density measured with every driven net's activity from the testbench.
+One run of `make release THREADS=8` from an empty build folder on that commit built it (run record Release 1.4):
 
     SIGNOFF PASS btt_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN btt_top (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
@@ -26,19 +26,21 @@ Release 1.1 (commit 67e3fe6) is the last release signed off at both levels, and 
 
 | Purpose | Release | What the chip must still do |
 |---|---|---|
-| A filled block, every view from the filled layout, with its tap currents and current-density figures | 1.3 | bring the neighbour's part of each window over the notch to at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, run the density rules on the whole chip, and derate the current-density limits for its own mission profile (Integration notes, Fill and density, and Power) |
+| A filled block, every view from the filled layout, with SDF, tap currents and current-density figures | 1.4 | bring the neighbour's part of each window over the notch to at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, run the density rules on the whole chip, and derate the current-density limits for its own mission profile (Integration notes, Fill and density, and Power) |
 | A block signed off at both levels by the sign-off command | 1.1 | fill the outline to the kit's global minimums and to 25% in any 800 um window (Integration notes, Fill and density) |
 
 Open items:
 
 - The top's density windows over the notch, above.
+- Five inverters of the partition that drive nothing: `make check-cell-loads` fails on them and the gate lists it as open, since each fix tried moved the top's clock tree over a flat limit (run record Plane partition, cells that drive nothing).
 - The alignment of `aclk`, within its limit but with a tree stage that once missed it, and the clock power of the balance's leaf buffers.
-- The known weaknesses in Verification (Known weaknesses), among them the fill that sign-off's extraction leaves out, the partition's TopMetal2 margin, the temperature basis of the current-density limits, scan checked by shifting only, and netlist simulations without delays.
+- The known weaknesses in Verification (Known weaknesses), among them the fill that sign-off's extraction leaves out, the partition's TopMetal2 margin, the temperature basis of the current-density limits, scan checked by shifting and one random capture pattern, and what the timing simulation does not emulate.
 
 Releases:
 
 | Release | Commit | Run record |
 |---|---|---|
+| 1.4 | 936e6b9 | Release 1.4: the layouts of 1.3, timing simulation with SDF, every net's activity in power, top open on the listed windows |
 | 1.3 | a8c9377 | Release 1.3: the layouts of 1.2, the current-density checks added, top open on the listed windows |
 | 1.2 | cbeb9f8 | Release 1.2: the first from the filled layouts, top open on the listed windows |
 | 1.1 | 67e3fe6 | Release 1.1: signed off at both levels, no fill |
@@ -49,10 +51,10 @@ Each release is rebuilt from its own commit, in a fresh clone with an empty buil
 Targets and results
 -------------------
 
-Figures come from the release run of release 1.3 (run record Release 1.3); the run records are in `runs/`.
+Figures come from the release run of release 1.4 (run record Release 1.4); the run records are in `runs/`.
 The current-density rows hold currents to the kit's limits (its process specification, section Maximum Current Densities, for 11 years at 105 C), not to limits of the specification.
 
-| Target | Limit | Release 1.3 | Run |
+| Target | Limit | Release 1.4 | Run |
 |---|---|---|---|
 | Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.750 ns | partition's release-bar sign-off |
 | Partition hold, every corner | at least 0 | +0.047 ns | same |
@@ -65,20 +67,23 @@ The current-density rows hold currents to the kit's limits (its process specific
 | Flat hold at every port, every mode, both corners | at least 0.05 ns | +0.063 ns (`s_axi_araddr`) | `make port-margins` |
 | Results per turn | at least 256 | 256 | bench `workload` |
 | Flag latency, uncontended | at most 40 cycles | 33 cycles | bench `latency` |
-| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.3%, no SRAM selected (10.4% with the decap cells' leakage) | `make power-ratio` |
-| Partial-load standard-cell power | at most 40% of full load | 21.5% | same |
+| Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.2%, no SRAM selected; every driven net's activity from the testbench | `make power-ratio` |
+| Partial-load standard-cell power | at most 40% of full load | 21.4% | same |
+| Idle and partial load with the typical corner's delays, glitches included | at most 15% and 40% | 8.1% and 19.1% (full load 153.08 mW against 120.90 mW without delays), measured once | `make power-ratio-timed` |
 | Static drop, partition, full load | at most 0.6% | 0.11% | sign-off of the partition |
 | Static drop, top, full load | at most 1.0% | 0.81% | sign-off of the top |
-| Static drop at 1.25 times full load, both levels | at most 2% | 1.133% (VDD), 1.252% (VSS) | `make ir-maps` |
-| Current density of the supply grid at 1.25 times full load, worst wire piece or via cut, as a share of the kit's limit | at most 1.0 | partition 0.148 (Metal1), top 0.400 (TopMetal2 at a west tap) | `make check-em` |
+| Static drop at 1.25 times full load, both levels | at most 2% | 1.141% (VDD), 1.252% (VSS) | `make ir-maps` |
+| Current density of the supply grid at 1.25 times full load, worst wire piece or via cut, as a share of the kit's limit | at most 1.0 | partition 0.148 (Metal1), top 0.402 (TopMetal2 at a west tap) | `make check-em` |
 | Average current of each signal net at its narrowest wire and fewest-cut via, as a share of the kit's limit | at most 1.0 | partition 0.145, top 0.322 (clock nets at one Via4 cut) | same |
-| Tap current at 1.25 times full load | none; the chip's grid must carry it | at most 40.89 mA (`VSS`, west tap beside `u_plane2`), 167.1 mA a rail | same |
+| Tap current at 1.25 times full load | none; the chip's grid must carry it | at most 41.11 mA (west tap beside `u_plane2`), 168.0 mA a rail | same |
 | Global density, partition, lowest layer | Activ 35%, metals 35%, TopMetal 25% | Activ 37.81%, Metal2 35.82%, TopMetal2 25.14% | partition's sign-off DRC |
 | Global density, top over its outline, lowest layer | same | Activ 36.93%, Metal2 35.51%, TopMetal1 38.59% | top's sign-off DRC |
 | Density in any 800 um window, top | at least 25% | open: 61 windows over the notch, lowest within the outline 29.25% (Metal2) | top's DRC, `make check-density-windows` |
 | Memory BIST of 18 SRAMs on the final netlist | passes | 18 of 18 pass | `make netlist-sim` |
 | Control outputs known after reset, four states | none unknown | none, on RTL and netlist | same |
 | Scan shift through every chain | no mismatch | 0 mismatches, 4 chains of 1051 and 8 of 2760 or 2761 | `make check-scan` |
+| Timing simulation of the flat netlist with SDF, slow and fast corners: every bench run, the reset check, scan shift and capture | passes, no timing check violated | every bench run, the reset check and shift pass at both corners with every SDF entry applied and no check violated; capture passes against the verdict's reference from commit 918bd6b (slow on the release commit), and fails against the plain run without delays on memory accesses that operation never makes (listed) | `make timing-sim`, subset in `make signoff` |
+| Every cell drives a load | none that drives nothing | open: 5 inverters in the partition | `make check-cell-loads` |
 | DRC and LVS | no marker | LVS clean at both levels; DRC clean but for the listed windows, the top's extra rules in a run of their own | sign-off runs, `make signoff-top-extra` |
 | Antennas with diffusions joined per metal, top | no marker | 0 markers | `make check-antenna` |
 | Die area, partition (outline goal) | at most 1,690,000 um2 | 1,658,862 um2 | sign-off goals |
@@ -106,10 +111,11 @@ The project also needs the sign-off command `signoff` (1.6d), the IHP SG13G2 kit
     make place-top            # the top, with the partition as a placed block
     make bench-verilator-all  # every testbench run
     make signoff              # both levels rebuilt to GDS, both sign-off runs, the top's extra-rule DRC and the project's own checks
-    make release              # make signoff with both levels also at the release bars, the gate, then the hand-off (about 1.4 hours at 8 threads)
+    make release              # make signoff with both levels also at the release bars, the gate, then the hand-off (1.4 to 2 hours at 8 threads)
+    make timing-sim           # the whole timing simulation, of which make signoff runs a subset (about 50 minutes at 8 threads)
 
-The project's own checks run in `make signoff` and one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps`, `check-notch`, `check-density-windows` and `check-em`, the last two on the sign-off runs.
-Each has a failing case that must fail, named after it with `-bad` (`check-em-bad` scales every current eight times), and `check-em-cases`, `pin-table-bad`, `tap-table-bad`, `handoff-bad` and `release-gate-bad` fail on written inputs that need no layout.
+The project's own checks run in `make signoff` and one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps`, `check-notch`, `check-cell-loads`, `check-density-windows` and `check-em`, the last two on the sign-off runs, and beside the partition's sign-off run `timing-sim-release`, a named subset of `make timing-sim`.
+Each has a failing case that must fail, named after it with `-bad` (`check-em-bad` scales every current eight times, `timing-sim-bad` runs a short clock, an SDF without one partition and broken capture unloads), and `check-em-cases`, `check-cell-loads-bad`, `pin-table-bad`, `tap-table-bad`, `handoff-bad` and `release-gate-bad` fail on written inputs that need no layout.
 `make check-antenna` runs a stricter copy of the kit's antenna deck on the top's GDS (23 to 37 minutes), and `make signoff-top-extra` the deck's extra rules on it (about an hour), beside the top's sign-off run in `make signoff`.
 `make pin-table tap-table` rebuild the integration notes' tables, and `make fill-extraction` measures how the flow's extraction takes the fill.
 
