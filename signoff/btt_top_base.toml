@@ -111,7 +111,7 @@ reason = "outside reset pins, synchronized into their own domain in assertion an
 scheme = "reset"
 from = ["trst_n"]
 modes = ["func", "bist"]
-reason = "the TAP reset asserts at once and is released through two stages on tck"
+reason = "the TAP reset asserts at once and is released through two stages on tck, and on clk for the clk side of the BIST status handshake"
 
 [[crossing]]
 scheme = "synchroniser"

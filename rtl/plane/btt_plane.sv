@@ -15,6 +15,7 @@ module btt_plane
   input  logic        cfg_write,
   input  logic [3:0]  cfg_addr,
   input  logic [15:0] cfg_data,
+  input  logic [1:0]  cfg_strobe,
 
   output logic        sts_rst_done,
   output logic        sts_clearing,
@@ -49,7 +50,9 @@ module btt_plane
   logic        cfg_write_q;
   logic [3:0]  cfg_addr_q;
   logic [15:0] cfg_data_q;
+  logic [1:0]  cfg_strobe_q;
   logic        bist_start_q;
+  logic        bist_rst_n;
   logic [15:0] smp_data_q;
   logic        smp_valid_q;
   logic        smp_turn_q;
@@ -58,6 +61,7 @@ module btt_plane
   logic        cfg_accept;
   logic [3:0]  cfg_addr_d;
   logic [15:0] cfg_data_d;
+  logic [1:0]  cfg_strobe_d;
   logic [191:0] mask;
   logic [4:0]  k0;
 
@@ -80,6 +84,7 @@ module btt_plane
   // control
   logic        accept;
   logic        kill;
+  logic        flush;
   logic        clearing;
   logic        live;
   logic        clear_write;
@@ -156,6 +161,7 @@ module btt_plane
     cfg_enable_q <= cfg_enable;
     cfg_addr_q <= cfg_addr;
     cfg_data_q <= cfg_data;
+    cfg_strobe_q <= cfg_strobe;
   end
 
   always_ff @(posedge clk) begin
@@ -165,8 +171,11 @@ module btt_plane
       cfg_write_q <= cfg_write;
   end
 
+  // memory test stops on either reset
+  assign bist_rst_n = rst_n_q && cfg_rst_n_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n_q)
+    if (!bist_rst_n)
       bist_start_q <= 1'b0;
     else
       bist_start_q <= bist_start;
@@ -191,6 +200,7 @@ module btt_plane
       cfg_accept <= cfg_write_q && !cfg_enable_q;
     cfg_addr_d <= cfg_addr_q;
     cfg_data_d <= cfg_data_q;
+    cfg_strobe_d <= cfg_strobe_q;
   end
 
   always_ff @(posedge cfg_clk) begin
@@ -198,24 +208,30 @@ module btt_plane
       mask <= '0;
       k0 <= '0;
     end else if (cfg_accept) begin
-      if (cfg_addr_d == 4'd0)
+      // each strobed byte is written and the other kept
+      if (cfg_addr_d == 4'd0 && cfg_strobe_d[0])
         k0 <= cfg_data_d[4:0];
       for (int word = 0; word < 12; word++) begin
-        if (cfg_addr_d == 4'(word + 1))
-          mask[16 * word +: 16] <= cfg_data_d;
+        for (int half = 0; half < 2; half++) begin
+          if (cfg_addr_d == 4'(word + 1) && cfg_strobe_d[half])
+            mask[16 * word + 8 * half +: 8] <= cfg_data_d[8 * half +: 8];
+        end
       end
     end
   end
 
-  // gate enables, registered beside the gates
+  // gate enables, registered beside the gates; every unit that takes kill also opens in the
+  // first cycle of a disable (flush), so that it takes the kill in the second, which the plane
+  // control waits for, however short the disable
   always_ff @(posedge clk) begin
     cfg_gate_enable <= cfg_write_q || !cfg_rst_n_q;
-    tracker_gate_enable <= cfg_enable_q || !kill || slot_valid || !rst_n_q;
-    ring_gate_enable <= accept || slot_valid || ring_busy || clearing || bist_request || bist_running || !rst_n_q;
-    queue_gate_enable <= ring_busy || (kill && !queue_empty) || !rst_n_q;
-    engine_gate_enable <= ring_busy || !queue_empty || engine_busy || record_valid || clearing || bist_request || bist_running || !rst_n_q;
-    record_gate_enable <= engine_busy || record_valid || record_busy || !rst_n_q;
-    bist_gate_enable <= bist_request || bist_running || !rst_n_q;
+    tracker_gate_enable <= cfg_enable_q || !kill || slot_valid || flush || !rst_n_q;
+    ring_gate_enable <= accept || slot_valid || ring_busy || clearing || bist_request || bist_running || flush || !rst_n_q;
+    queue_gate_enable <= ring_busy || (kill && !queue_empty) || flush || !rst_n_q;
+    engine_gate_enable <= ring_busy || !queue_empty || engine_busy || record_valid || clearing || bist_request || bist_running
+                          || flush || !rst_n_q;
+    record_gate_enable <= engine_busy || record_valid || record_busy || flush || !rst_n_q;
+    bist_gate_enable <= bist_request || bist_running || !bist_rst_n;
   end
 
   btt_clock_gate u_cfg_gate (
@@ -273,6 +289,7 @@ module btt_plane
   btt_plane_control u_control (
     .clk(clk),
     .rst_n(rst_n_q),
+    .bist_rst_n(bist_rst_n),
     .enable(cfg_enable_q),
     .marker(marker),
     .marker_early(marker_early),
@@ -287,6 +304,7 @@ module btt_plane
     .bist_go(bist_go),
     .accept(accept),
     .kill(kill),
+    .flush(flush),
     .clearing(clearing),
     .live(live),
     .clear_write(clear_write),
@@ -428,7 +446,7 @@ module btt_plane
 
   btt_plane_bist u_bist (
     .clk(bist_clk),
-    .rst_n(rst_n_q),
+    .rst_n(bist_rst_n),
     .go(bist_go),
     .running(bist_running),
     .done(bist_finished),
@@ -462,9 +480,6 @@ module btt_plane
       sts_missed <= 1'b0;
       sts_clear <= 1'b0;
       sts_excess <= 1'b0;
-      bist_busy <= 1'b0;
-      bist_done <= 1'b0;
-      bist_pass <= '0;
     end else begin
       sts_rst_done <= reset_settled;
       sts_clearing <= clearing;
@@ -474,6 +489,15 @@ module btt_plane
       sts_missed <= event_missed;
       sts_clear <= event_clear;
       sts_excess <= excess;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!bist_rst_n) begin
+      bist_busy <= 1'b0;
+      bist_done <= 1'b0;
+      bist_pass <= '0;
+    end else begin
       bist_busy <= bist_request || bist_running;
       bist_done <= bist_finished && !bist_request;
       bist_pass <= bist_request ? 4'd0 : bist_result;

@@ -3,6 +3,7 @@ module btt_plane_control
 (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       bist_rst_n,
   input  logic       enable,
 
   input  logic       marker,
@@ -20,6 +21,7 @@ module btt_plane_control
 
   output logic       accept,
   output logic       kill,
+  output logic       flush,
   output logic       clearing,
   output logic       live,
   output logic       clear_write,
@@ -35,6 +37,7 @@ module btt_plane_control
   logic         valid_seen;
   logic [1:0]   settle;
   logic         clear_done;
+  logic         kill_seen;
 
   logic         clean_take;
   logic         live_take;
@@ -44,13 +47,14 @@ module btt_plane_control
 
   // slot acceptance
   assign clean_take = state == CLEAN || (state == WAITING && marker);
-  assign live_take = state == LIVE && !error_pending && !(marker && (marker_early || !valid_seen));
+  assign live_take = state == LIVE && !error_pending && !overflow && !(marker && (marker_early || !valid_seen));
   assign accept = rst_n && enable && bunch_slot && (live_take || (clean_take && sample_valid));
   assign measured = accept && sample_valid;
 
   // a live plane clears at a marker after an error or after a turn without any valid sample
   assign clear_from_live = state == LIVE && marker && !marker_early && (error_pending || !valid_seen);
-  assign clear_from_disabled = state == DISABLED && !bist_request && !bist_running;
+  // a disabled plane clears once every unit has taken the kill and drained
+  assign clear_from_disabled = state == DISABLED && kill_seen && drained && !bist_request && !bist_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !enable) begin
@@ -101,6 +105,16 @@ module btt_plane_control
       valid_seen <= 1'b1;
   end
 
+  // the first cycle of a disable opens every unit's clock, so the second reaches them all
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      kill_seen <= 1'b0;
+    else
+      kill_seen <= state == DISABLED;
+  end
+
+  assign flush = state == DISABLED && !kill_seen;
+
   // the memory clocks open two edges after the state changes, so writes start after two drained cycles
   always_ff @(posedge clk) begin
     if (!rst_n || state != CLEARING) begin
@@ -122,7 +136,7 @@ module btt_plane_control
 
   // memory test requests wait until the plane has stopped
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!bist_rst_n)
       bist_request <= 1'b0;
     else if (bist_running)
       bist_request <= 1'b0;

@@ -2,6 +2,7 @@ module btt_bist_control (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         cfg_rst_n,
+  input  logic         status_rst_n,
 
   input  logic         start_request,
   output logic         start_ack,
@@ -153,9 +154,11 @@ module btt_bist_control (
     end
   end
 
-  assign status = {hold, aborted, refused, done, pass};
+  // busy while the sequence runs or any partition still tests its memories
+  assign status = {hold || bist_busy_q != 4'd0, aborted, refused, done, pass};
 
-  // status to tck, a fresh copy for every acknowledge
+  // status to tck, a fresh copy for every acknowledge; the handshake is reset with the TAP alone,
+  // so that neither clk reset changes the word or its request while the TAP may be taking it
   logic status_ack_sync;
 
   btt_sync #(.WIDTH(1)) u_status_sync (
@@ -165,7 +168,7 @@ module btt_bist_control (
   );
 
   always_ff @(posedge clk) begin
-    if (!cfg_rst_n) begin
+    if (!status_rst_n) begin
       status_request <= 1'b0;
       status_snapshot <= '0;
     end else if (status_ack_sync == status_request) begin

@@ -20,6 +20,7 @@ module btt_control (
   output logic [3:0]   cfg_write,
   output logic [3:0]   cfg_addr,
   output logic [15:0]  cfg_data,
+  output logic [1:0]   cfg_strobe,
 
   input  logic [3:0]   sts_rst_done,
   input  logic [3:0]   sts_clearing,
@@ -64,7 +65,7 @@ module btt_control (
   logic       plane_word;
   logic [1:0] plane;
   logic       configuration;
-  logic       strobes_complete;
+  logic       strobes_any;
 
   always_ff @(posedge clk) command_seen <= command_toggle;
 
@@ -73,7 +74,8 @@ module btt_control (
   assign plane_word = command_address[11:8] >= 4'h1 && command_address[11:8] <= 4'h4;
   assign plane = 2'(command_address[11:8] - 4'd1);
   assign configuration = plane_word && command_address[7:2] <= 6'd12;
-  assign strobes_complete = (command_address[7:2] == 6'd0) ? command_strobe[0] : command_strobe[1:0] == 2'b11;
+  // a write reaches the partition when it strobes at least one byte of its register; K0 has one byte
+  assign strobes_any = (command_address[7:2] == 6'd0) ? command_strobe[0] : command_strobe[1:0] != 2'b00;
 
   // configuration writes and plane enables, held off during memory test
   always_ff @(posedge clk) begin
@@ -83,7 +85,7 @@ module btt_control (
     end else begin
       cfg_enable <= plane_enable & {4{!bist_hold}};
       cfg_write <= 4'd0;
-      if (command && configuration && strobes_complete) cfg_write[plane] <= 1'b1;
+      if (command && configuration && strobes_any) cfg_write[plane] <= 1'b1;
     end
   end
 
@@ -91,6 +93,7 @@ module btt_control (
     if (command && configuration) begin
       cfg_addr <= command_address[5:2];
       cfg_data <= command_data;
+      cfg_strobe <= command_strobe;
     end
   end
 

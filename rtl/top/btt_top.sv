@@ -66,6 +66,7 @@ module btt_top (
   logic cfg_rst_n_sync;
   logic axi_rst_n;
   logic tap_rst_n;
+  logic status_rst_n;
 
   btt_reset_sync u_rst_sync (
     .clk         (clk),
@@ -86,6 +87,14 @@ module btt_top (
     .reset_n_in  (aresetn),
     .test_mode   (test_mode),
     .reset_n_out (axi_rst_n)
+  );
+
+  // the TAP reset on clk, for the clk side of the BIST status handshake
+  btt_tap_reset_sync u_tap_clk_rst_sync (
+    .clk         (clk),
+    .reset_n_in  (trst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (status_rst_n)
   );
 
   btt_tap_reset_sync u_tap_rst_sync (
@@ -147,6 +156,7 @@ module btt_top (
   logic [3:0]  cfg_write;
   logic [3:0]  cfg_addr;
   logic [15:0] cfg_data;
+  logic [1:0]  cfg_strobe;
   logic [3:0]  sts_rst_done;
   logic [3:0]  sts_clearing;
   logic [3:0]  sts_live;
@@ -184,6 +194,7 @@ module btt_top (
     .cfg_write      (cfg_write[0]),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
+    .cfg_strobe     (cfg_strobe),
     .sts_rst_done   (sts_rst_done[0]),
     .sts_clearing   (sts_clearing[0]),
     .sts_live       (sts_live[0]),
@@ -218,6 +229,7 @@ module btt_top (
     .cfg_write      (cfg_write[1]),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
+    .cfg_strobe     (cfg_strobe),
     .sts_rst_done   (sts_rst_done[1]),
     .sts_clearing   (sts_clearing[1]),
     .sts_live       (sts_live[1]),
@@ -252,6 +264,7 @@ module btt_top (
     .cfg_write      (cfg_write[2]),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
+    .cfg_strobe     (cfg_strobe),
     .sts_rst_done   (sts_rst_done[2]),
     .sts_clearing   (sts_clearing[2]),
     .sts_live       (sts_live[2]),
@@ -286,6 +299,7 @@ module btt_top (
     .cfg_write      (cfg_write[3]),
     .cfg_addr       (cfg_addr),
     .cfg_data       (cfg_data),
+    .cfg_strobe     (cfg_strobe),
     .sts_rst_done   (sts_rst_done[3]),
     .sts_clearing   (sts_clearing[3]),
     .sts_live       (sts_live[3]),
@@ -539,6 +553,7 @@ module btt_top (
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
     .cfg_data        (cfg_data),
+    .cfg_strobe      (cfg_strobe),
     .sts_rst_done    (sts_rst_done),
     .sts_clearing    (sts_clearing),
     .sts_live        (sts_live),
@@ -609,6 +624,7 @@ module btt_top (
     .clk                   (clk),
     .rst_n                 (bist_rst_n),
     .cfg_rst_n             (bist_cfg_rst_n),
+    .status_rst_n          (status_rst_n),
     .start_request         (start_request),
     .start_ack             (start_ack),
     .status_request        (status_request),
