@@ -16,6 +16,8 @@ TOP := $(BUILD)/btt_top
 PLANE_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/plane/*.sv))
 TOP_RTL ?= $(PLANE_RTL) $(sort $(wildcard rtl/top/*.sv))
 PLANE_SDC ?= constraints/btt_plane/func.sdc
+# every constraint file that a partition stage reads: its mode file and the common file it sources
+PLANE_SDC_FILES = $(PLANE_SDC) constraints/btt_plane/common.sdc
 TOP_SDC ?= constraints/btt_top/func.sdc
 TOP_SDC_FILES = $(TOP_SDC) constraints/btt_top/common.sdc
 
@@ -61,51 +63,50 @@ gds-top: $(TOP)/6_final.gds
 congestion-top: runs/pictures/btt_top_congestion.png
 
 # plane partition
-$(PLANE)/1_synth.v: $(call stamp,$(PLANE)/stamps/1_synth,$(PLANE_RTL) $(PLANE_SDC) tools/synth.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/1_synth.v: $(call stamp,$(PLANE)/stamps/1_synth,$(PLANE_RTL) $(PLANE_SDC_FILES) tools/synth.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call synthesize,btt_plane,$(PLANE),$(PLANE_RTL),$(PLANE_SDC),flow/plane/settings.tcl,)
 
-$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(call stamp,$(PLANE)/stamps/2_floorplan,$(PLANE_SDC) flow/plane/floorplan.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/2_floorplan.odb: $(PLANE)/1_synth.v $(call stamp,$(PLANE)/stamps/2_floorplan,$(PLANE_SDC_FILES) flow/plane/floorplan.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/floorplan.tcl,2_floorplan)
 
-$(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb $(call stamp,$(PLANE)/stamps/3_pdn,$(PLANE_SDC) flow/plane/pdn.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/3_pdn.odb: $(PLANE)/2_floorplan.odb $(call stamp,$(PLANE)/stamps/3_pdn,$(PLANE_SDC_FILES) flow/plane/pdn.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/pdn.tcl,3_pdn)
 
-$(PLANE)/4_scan.odb: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/4_scan,$(PLANE_SDC) flow/plane/scan.tcl flow/common/scan_swap.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/4_scan.odb: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/4_scan,$(PLANE_SDC_FILES) flow/plane/scan.tcl flow/common/scan_swap.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/scan.tcl,4_scan)
 
-$(PLANE)/5_place.odb: $(PLANE)/4_scan.odb $(call stamp,$(PLANE)/stamps/5_place,$(PLANE_SDC) flow/plane/place.tcl flow/common/scan_stitch.tcl flow/common/trace.tcl flow/common/gates.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/5_place.odb: $(PLANE)/4_scan.odb $(call stamp,$(PLANE)/stamps/5_place,$(PLANE_SDC_FILES) flow/plane/place.tcl flow/common/scan_stitch.tcl flow/common/trace.tcl flow/common/gates.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/place.tcl,5_place)
 	grep -E '^(wns|tns|worst slack|scan chain)' $(PLANE)/logs/5_place.log
 
-$(PLANE)/btt_plane.lef: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/abstract,flow/plane/abstract.tcl flow/plane/abstract_straps.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/btt_plane.lef: $(PLANE)/3_pdn.odb $(call stamp,$(PLANE)/stamps/abstract,$(PLANE_SDC_FILES) flow/plane/abstract.tcl flow/plane/abstract_straps.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/abstract.tcl,abstract)
 
-$(PLANE)/btt_plane_slow.lib: $(PLANE)/5_place.odb $(call stamp,$(PLANE)/stamps/timing_model,$(PLANE_SDC) flow/plane/timing_model.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/btt_plane_slow.lib: $(PLANE)/5_place.odb $(call stamp,$(PLANE)/stamps/timing_model,$(PLANE_SDC_FILES) flow/plane/timing_model.tcl flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/timing_model.tcl,timing_model)
 
 # plane partition after placement
-PLANE_LATE_FLOW := flow/plane/settings.tcl flow/plane/route_settings.tcl flow/plane/corners.tcl \
-  constraints/btt_plane/common.sdc $(COMMON_FLOW)
+PLANE_LATE_FLOW := flow/plane/settings.tcl flow/plane/route_settings.tcl flow/plane/corners.tcl $(COMMON_FLOW)
 
-$(PLANE)/6_1_cts.odb: $(PLANE)/5_place.odb $(call stamp,$(PLANE)/stamps/6_1_cts,$(PLANE_SDC) flow/plane/cts.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/6_1_cts.odb: $(PLANE)/5_place.odb $(call stamp,$(PLANE)/stamps/6_1_cts,$(PLANE_SDC_FILES) flow/plane/cts.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/cts.tcl,6_1_cts)
 	grep -E '^(root point|fixed|u_ring_|tns|worst slack)' $(PLANE)/logs/6_1_cts.log
 
-$(PLANE)/6_2_grt.odb: $(PLANE)/6_1_cts.odb $(call stamp,$(PLANE)/stamps/6_2_grt,$(PLANE_SDC) flow/plane/groute.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/6_2_grt.odb: $(PLANE)/6_1_cts.odb $(call stamp,$(PLANE)/stamps/6_2_grt,$(PLANE_SDC_FILES) flow/plane/groute.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/groute.tcl,6_2_grt)
 	grep -E '^(wns|tns|worst slack)|GRT-0096|overflow' $(PLANE)/logs/6_2_grt.log
 
-$(PLANE)/6_3_route.odb: $(PLANE)/6_2_grt.odb $(call stamp,$(PLANE)/stamps/6_3_route,$(PLANE_SDC) flow/plane/route.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/6_3_route.odb: $(PLANE)/6_2_grt.odb $(call stamp,$(PLANE)/stamps/6_3_route,$(PLANE_SDC_FILES) flow/plane/route.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/route.tcl,6_3_route)
 
-$(PLANE)/6_4_eco.odb: $(PLANE)/6_3_route.odb $(call stamp,$(PLANE)/stamps/6_4_eco,$(PLANE_SDC) flow/plane/eco.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/6_4_eco.odb: $(PLANE)/6_3_route.odb $(call stamp,$(PLANE)/stamps/6_4_eco,$(PLANE_SDC_FILES) flow/plane/eco.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/eco.tcl,6_4_eco)
 	grep -E '^(setup|eco:)' $(PLANE)/logs/6_4_eco.log
 
 # filler cells, then the fill: the routed layout with its fillers, the fill worked out on it
 # (decap cells, metal fill for the database, Activ fill and the outline for the GDS), and the
 # final database with the fill applied
-$(PLANE)/6_5_finish.odb: $(PLANE)/6_4_eco.odb $(call stamp,$(PLANE)/stamps/6_5_finish,$(PLANE_SDC) flow/plane/finish.tcl flow/common/fill_query.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/6_5_finish.odb: $(PLANE)/6_4_eco.odb $(call stamp,$(PLANE)/stamps/6_5_finish,$(PLANE_SDC_FILES) flow/plane/finish.tcl flow/common/fill_query.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/finish.tcl,6_5_finish)
 
 $(PLANE)/6_5_finish.def $(PLANE)/fill/facts.txt: $(PLANE)/6_5_finish.odb ;
@@ -128,7 +129,7 @@ $(PLANE)/fill/metal.txt: $(PLANE)/6_5_finish.odb $(call stamp,$(PLANE)/stamps/fi
 
 $(PLANE)/fill/decaps.txt $(PLANE)/fill/front.gds: $(PLANE)/fill/metal.txt ;
 
-$(PLANE)/6_final.odb: $(PLANE)/6_5_finish.odb $(PLANE)/fill/metal.txt $(call stamp,$(PLANE)/stamps/6_final,$(PLANE_SDC) flow/plane/fill.tcl flow/common/fill_apply.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE)/6_final.odb: $(PLANE)/6_5_finish.odb $(PLANE)/fill/metal.txt $(call stamp,$(PLANE)/stamps/6_final,$(PLANE_SDC_FILES) flow/plane/fill.tcl flow/common/fill_apply.tcl $(PLANE_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/fill.tcl,6_final)
 	grep -E '^fill:|Found|violations' $(PLANE)/logs/6_final.log
 
@@ -146,19 +147,19 @@ PLANE_VIEWS := $(PLANE)/views
 PLANE_VIEW_FLOW := flow/plane/views.tcl flow/common/fill_apply.tcl flow/plane/abstract_straps.tcl flow/common/abstract.tcl $(PLANE_LATE_FLOW)
 
 $(PLANE_VIEWS)/btt_plane.lef: export FLOW_VIEW := layout
-$(PLANE_VIEWS)/btt_plane.lef: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_layout,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE_VIEWS)/btt_plane.lef: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_layout,$(PLANE_SDC_FILES) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/views.tcl,views_layout)
 
 $(PLANE_VIEWS)/btt_plane_slow.lib: export FLOW_VIEW := slow
-$(PLANE_VIEWS)/btt_plane_slow.lib: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_slow,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE_VIEWS)/btt_plane_slow.lib: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_slow,$(PLANE_SDC_FILES) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/views.tcl,views_slow)
 
 $(PLANE_VIEWS)/btt_plane_typ.lib: export FLOW_VIEW := typ
-$(PLANE_VIEWS)/btt_plane_typ.lib: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_typ,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE_VIEWS)/btt_plane_typ.lib: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_typ,$(PLANE_SDC_FILES) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/views.tcl,views_typ)
 
 $(PLANE_VIEWS)/btt_plane_fast.lib: export FLOW_VIEW := fast
-$(PLANE_VIEWS)/btt_plane_fast.lib: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_fast,$(PLANE_SDC) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(PLANE_VIEWS)/btt_plane_fast.lib: $(PLANE)/6_final.odb $(call stamp,$(PLANE)/stamps/views_fast,$(PLANE_SDC_FILES) $(PLANE_VIEW_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(PLANE),$(PLANE_SDC),flow/plane/views.tcl,views_fast)
 
 # clock tree of the final layout, each mode at every corner
@@ -331,7 +332,7 @@ TOP_PARTITION_VIEWS := $(PLANE_VIEWS)/btt_plane.lef $(PLANE_VIEWS)/btt_plane_slo
 
 # the partition's own insertion delay, for the balance of the top's tree
 $(TOP)/partition_insertion.tcl: $(PLANE)/6_final.odb $(PLANE_VIEWS)/btt_plane_slow.lib $(PLANE_VIEWS)/btt_plane_fast.lib \
-  $(call stamp,$(TOP)/stamps/partition_insertion,flow/top/partition_insertion.tcl constraints/btt_plane/func.sdc constraints/btt_plane/common.sdc flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT))
+  $(call stamp,$(TOP)/stamps/partition_insertion,flow/top/partition_insertion.tcl $(PLANE_SDC_FILES) flow/plane/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/partition_insertion.tcl,partition_insertion)
 
 $(TOP)/6_1_cts.odb: $(TOP)/5_place.odb $(TOP_PARTITION_VIEWS) $(TOP)/partition_insertion.tcl $(call stamp,$(TOP)/stamps/6_1_cts,$(TOP_SDC_FILES) flow/top/cts.tcl $(TOP_LATE_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
