@@ -105,3 +105,86 @@ poppy sim --threads $(ACTIVITY_THREADS) --build-threads $(ACTIVITY_THREADS) --ti
   -DFUNCTIONAL -DUNIT_DELAY= -nospecify --seed 1 --two-state=random:1 --two-state-module btt_top \
   -f $(1) --top btt_activity $(2) > $(3) 2>&1
 endef
+
+# Case benches in Verilator: the partition at its own ports, the top at its ports, and the BIST
+# status crossing as the units wired as in the top. bench-extra-bad runs each case on a copy of
+# the RTL in which a patch from tests/cases reverts the fix of that case, and the case must fail.
+EXTRA_DIR = $(BENCH_DIR)/extra
+EXTRA_THREADS ?= 3
+EXTRA_BENCHES := btt_plane_tb btt_top_cases_tb btt_status_handshake_tb
+EXTRA_RUNS_btt_plane_tb := +test=short_disable,+seed=1 +test=short_disable,+seed=2 +test=overflow_once,+seed=3
+EXTRA_RUNS_btt_top_cases_tb := +test=mask_strobes,+seed=1 +test=bist_aresetn,+seed=2
+EXTRA_RUNS_btt_status_handshake_tb := +seed=1
+EXTRA_HANDSHAKE_RTL := rtl/common/btt_sync.sv rtl/top/btt_bist_control.sv rtl/top/btt_jtag_tap.sv rtl/top/btt_tap_reset_sync.sv
+EXTRA_BAD := mask_strobe_dropped:btt_top_cases_tb:+test=mask_strobes,+seed=1 \
+	short_disable_replay:btt_plane_tb:+test=short_disable,+seed=1 \
+	overflow_counted_twice:btt_plane_tb:+test=overflow_once,+seed=3 \
+	bist_runs_through_aresetn:btt_top_cases_tb:+test=bist_aresetn,+seed=2 \
+	bist_status_reset_race:btt_status_handshake_tb:+seed=1
+
+EXTRA_RTL = $(call bench_json,"\n".join(d["files"]))
+extra_rtl = $(if $(filter btt_status_handshake_tb,$(1)),$(EXTRA_HANDSHAKE_RTL),$(EXTRA_RTL))
+extra_models = $(if $(filter btt_status_handshake_tb,$(1)),,$(BENCH_MODELS))
+
+# one bench against the RTL under a folder
+# arguments: bench, folder holding rtl/, build folder
+define extra_build
+mkdir -p $(3)
+printf '%s\n' $(call extra_models,$(1)) $(addprefix $(2)/,$(call extra_rtl,$(1))) tb/$(1).sv > $(3)/sources.f
+verilator --binary --timing -j $(EXTRA_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+	--top-module $(1) -Mdir $(3) -o bench -f $(3)/sources.f > $(3)/build.log 2>&1 \
+	|| (tail -n 30 $(3)/build.log; exit 1)
+endef
+
+$(EXTRA_DIR)/%/bench: tb/%.sv design.json $(EXTRA_RTL) tb/sg13g2_slgcp_1.v
+	$(call extra_build,$*,.,$(@D))
+
+.PHONY: bench-extra bench-extra-bad extra-build
+
+# a build for bench-extra-bad, with EXTRA_BENCH, EXTRA_ROOT and EXTRA_OUT given
+extra-build:
+	$(call extra_build,$(EXTRA_BENCH),$(EXTRA_ROOT),$(EXTRA_OUT))
+
+bench-extra: $(foreach bench,$(EXTRA_BENCHES),$(EXTRA_DIR)/$(bench)/bench)
+	@status=0; total=0; \
+	for bench in $(EXTRA_BENCHES); do \
+		case $$bench in \
+			btt_plane_tb) runs="$(EXTRA_RUNS_btt_plane_tb)";; \
+			btt_top_cases_tb) runs="$(EXTRA_RUNS_btt_top_cases_tb)";; \
+			*) runs="$(EXTRA_RUNS_btt_status_handshake_tb)";; \
+		esac; \
+		for run in $$runs; do \
+			name=$$bench-$$(echo $$run | tr -d '+' | tr ',' '_'); \
+			log=$(EXTRA_DIR)/$$name.log; \
+			$(EXTRA_DIR)/$$bench/bench +verilator+seed+1 $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$log 2>&1 || true; \
+			cpu=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); \
+			total=$$(awk -v a=$$total -v b=$${cpu:-0} 'BEGIN {print a + b}'); \
+			if $(BENCH_VERDICT) $$log; then echo "pass $$name $${cpu}s"; \
+			else echo "FAIL $$name $${cpu}s"; grep -m 5 'BENCH FAIL' $$log || tail -n 5 $$log; status=1; fi; \
+		done; \
+	done; \
+	echo "extra bench cpu seconds $$total"; \
+	exit $$status
+
+# each case must fail with a message of its bench
+bench-extra-bad:
+	@status=0; \
+	for case in $(EXTRA_BAD); do \
+		name=$${case%%:*}; rest=$${case#*:}; bench=$${rest%%:*}; run=$${rest#*:}; \
+		folder=$(EXTRA_DIR)/bad/$$name; \
+		log=$$folder/run.log; \
+		rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/; \
+		if ! patch -s -p1 -d $$folder < tests/cases/$$name.patch; then \
+			echo "FAIL $$name: tests/cases/$$name.patch does not apply"; status=1; continue; fi; \
+		if ! $(MAKE) -s --no-print-directory extra-build EXTRA_BENCH=$$bench EXTRA_ROOT=$$folder EXTRA_OUT=$$folder/obj; then \
+			echo "FAIL $$name: $$bench does not build"; status=1; continue; fi; \
+		$$folder/obj/bench +verilator+seed+1 $$(echo $$run | tr ',' ' ') $(BENCH_PERIOD) > $$log 2>&1 || true; \
+		if $(BENCH_VERDICT) $$log > /dev/null; then \
+			echo "FAIL $$name: $$bench $$run passes with its fix reverted"; status=1; \
+		elif grep -q 'BENCH FAIL' $$log; then \
+			echo "pass $$name: $$bench $$run fails as it must"; grep -m 3 'BENCH FAIL' $$log | sed 's/^/  /'; \
+		else \
+			echo "FAIL $$name: $$bench $$run ended without a verdict"; tail -n 5 $$log; status=1; fi; \
+	done; \
+	exit $$status
