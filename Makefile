@@ -212,7 +212,7 @@ signoff-top-extra: gds-top views-plane
 # they come last. Every step runs even when an earlier one fails, and the summary lists each.
 # The gate at the end passes a top that is open only on items of signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
-  check-scan netlist-sim power-ratio ir-maps check-notch check-cell-loads
+  check-scan netlist-sim power-ratio ir-maps check-notch check-cell-loads bench-extra
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 TOP_STEPS ?= signoff-top
 SIDE_STEPS ?= signoff-top-extra

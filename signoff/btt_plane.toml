@@ -57,6 +57,12 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the partition at its own ports: short disables and a queue overflow
+[[extra_bench]]
+top = "btt_plane_tb"
+files = ["tb/btt_plane_tb.sv"]
+plusargs = ["+test=short_disable +seed=1", "+test=short_disable +seed=2", "+test=overflow_once +seed=3"]
+
 [[timing.port]]
 name = "clk"
 driver = "sg13g2_buf_8"

@@ -124,6 +124,12 @@ from = ["u_bist.status_snapshot"]
 to = ["u_tap.status_tck"]
 reason = "the status word holds still while its request toggles, and the TAP takes it only after the request has passed u_tap.u_status_sync"
 
+# the top at its ports: MASK byte strobes and aresetn during memory BIST
+[[extra_bench]]
+top = "btt_top_cases_tb"
+files = ["tb/btt_top_cases_tb.sv"]
+plusargs = ["+test=mask_strobes +seed=1", "+test=bist_aresetn +seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
