@@ -19,7 +19,7 @@ proc count_misses {} {
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   puts [format "setup %.3f ns, hold %.3f ns, %d limit misses" $setup $hold $limits]
-  return [expr {($setup < 0) + ($hold < 0) + $limits}]
+  return [expr {($setup < $::routed_setup_margin) + ($hold < 0) + $limits}]
 }
 
 # misses on the extracted wires
@@ -40,7 +40,7 @@ if {$misses > 0} {
 
   global_route -start_incremental
   repair_design
-  repair_timing -setup
+  repair_timing -setup -setup_margin $routed_setup_margin
   repair_timing -hold -hold_margin $hold_margin
 
   set changed {}

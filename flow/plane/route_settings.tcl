@@ -17,6 +17,10 @@ set clock_gate_pitch 12.0
 # sign-off read 0.026 ns left after a repair to 0.05 ns. Repair to 0.1 ns keeps about 0.07.
 set setup_margin 0.05
 set hold_margin 0.1
+# The routed wires take up to 0.25 ns from the global route's estimate on the rotation's
+# multiplier paths, and flat timing on the filled layout must keep 0.6 ns, so the ECO
+# repairs setup on the extracted wires to 0.7 ns.
+set routed_setup_margin 0.7
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # global route

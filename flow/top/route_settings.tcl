@@ -34,8 +34,11 @@ set balance_leaf_window 0.100
 set balance_leaf_buffer sg13g2_buf_8
 
 # aclk alignment
-# Routing delays clk's registers some 0.1 ns more than aclk's at the slow corner.
-set clock_align_buffer sg13g2_buf_4
+# Routing delays clk's registers some 0.1 ns more than aclk's at the slow corner. The clk
+# tree's long wires slow less from the fast to the slow corner than cells do, so the chain
+# uses the strong buffer at a light load, whose delay ratio is nearest the tree's; with
+# sg13g2_buf_4 the chain matched the slow corner and left aclk 0.06 ns early at the fast one.
+set clock_align_buffer sg13g2_buf_8
 set aclk_allowance {slow 0.100 fast 0.000}
 set aclk_first_delay {slow 0.060 fast 0.027}
 
