@@ -105,7 +105,7 @@ A chip tree that aligns ``clk`` and ``aclk`` at the block's pins leaves their re
    * - ``trst_n``
      - ``tck``
      - 2 ``tck`` cycles
-     - asynchronous assertion, release through a two-stage synchronizer
+     - asynchronous assertion, release through two-stage synchronizers on ``tck`` and on ``clk``
 
 What each reset clears, and when the ports accept transfers again, is given in :doc:`interface` (Clocks and resets).
 Each reset pin meets only its own synchronizer, within one ``clk`` period of the pin.
@@ -326,7 +326,7 @@ The TAP follows :doc:`interface` (JTAG and memory BIST), and the test uses two o
      - 22 bits, captured in Capture-DR
      - Bits 17:0 pass, one per memory, bit 18 done, 19 refused, 20 aborted, 21 busy.
 
-A run is accepted only while every bit of PLANE_EN in CONTROL is zero, every plane has stopped (STATUS bits 7:0 zero), the tracker and result path are idle and ``rst_n`` is high.
+A start outside a run is accepted only while every bit of PLANE_EN in CONTROL is zero, every plane has stopped (STATUS bits 7:0 zero), the tracker and result path are idle and ``rst_n`` is high.
 Otherwise it is refused.
 ``scan_en`` and ``test_mode`` stay low, and ``clk`` runs at its functional period.
 The steps below start from Run-Test/Idle, with bits shifted least significant first.
@@ -385,9 +385,9 @@ Every memory runs March C- in parallel, ten operations on each word, and the par
    * - Total
      - 5144, 42.87 us at 120 MHz
 
-The status then reaches the TAP's copy through a handshake that takes a new copy every round trip, within 7 ``tck`` cycles (350 ns).
-Done is therefore readable at most 43.22 us after the request, so 870 ``tck`` cycles at 20 MHz (43.5 us) leave a small margin.
-At a slower ``tck`` the wait is 43.22 us rounded up to whole ``tck`` cycles.
+The status then reaches the TAP's copy through a handshake that takes a new copy every round trip, within 7 ``tck`` cycles (350 ns at 20 MHz).
+Done is therefore readable at most 42.87 us and 7 ``tck`` cycles after the request, 43.22 us at 20 MHz, so 870 ``tck`` cycles (43.5 us) leave a small margin.
+At a slower ``tck`` the wait is 42.87 us plus 7 ``tck`` cycles, rounded up to whole ``tck`` cycles.
 ``make bist-netlist`` runs the same sequence in the testbench on the flat final netlist, and all 18 memories pass (:doc:`verification`, Netlist simulation).
 After a run the memories hold test patterns.
 The clear on each plane's next enable removes them from the plane's memories, and the tracker writes each history word before it compares one.

@@ -30,7 +30,7 @@ Clocks and resets
 ``rst_n`` and ``aresetn`` are synchronized into their own domain in both directions: the design sees their assertion and their release only at a clock edge, two edges after the pin changes, and every register that they reset is reset synchronously.
 No register of one domain is cleared between the edges of another, so a reset of one domain alone never presents a changing value inside the setup window of the other domain's registers.
 The clock gates that a reset reaches are held open while it acts.
-``trst_n`` acts on the TAP asynchronously and is released through a two-stage synchronizer on ``tck``.
+``trst_n`` acts asynchronously on the TAP and on the ``clk`` side of its BIST status handshake, and is released through two-stage synchronizers on ``tck`` and on ``clk``.
 
 Each reset acts alone as follows.
 
@@ -45,16 +45,16 @@ Each reset acts alone as follows.
      - Clears the datapaths of the top and of every partition: slot trackers, delta queues, bin engines, peak searches, record FIFOs, interpolator, growth tracker, result FIFO and the event counters. Configuration is kept: the register file, the plane enables, slot masks and first bins. A plane that is enabled clears its memories after the reset and resumes at the next turn marker. A memory BIST run in progress is aborted and reported as aborted.
    * - ``aresetn``
      - 4 ``aclk`` cycles (8 ``clk`` cycles)
-     - Returns the AXI slave, the register file, the event counters and the partitions' configuration (slot mask and first bin) to their defaults, and clears the BIST status. The default plane enables are zero, so every plane flushes its queue, pipeline and pending record and stops; the top discards records of a disabled plane. The datapaths are not otherwise reset.
+     - Returns the AXI slave, the register file, the event counters and the partitions' configuration (slot mask and first bin) to their defaults, and clears the BIST status. The default plane enables are zero, so every plane flushes its queue, pipeline and pending record and stops; the top discards records of a disabled plane. The datapaths are not otherwise reset. A memory BIST run in progress is stopped in every memory, and its status reads zero.
    * - ``trst_n``
      - 2 ``tck`` cycles
-     - Puts the TAP into Test-Logic-Reset with IDCODE selected. A memory BIST run in progress goes on, and its status stays readable.
+     - Puts the TAP into Test-Logic-Reset with IDCODE selected. A memory BIST run in progress goes on, and its status stays readable. A start request that ``trst_n`` meets within one ``clk`` cycle of the ``tck`` edge that leaves Update-DR may be lost.
 
 No port accepts a transfer while the logic behind it is in reset.
-The AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while ``aresetn`` or ``rst_n`` is asserted, and until every partition reports through ``sts_rst_done`` that its own reset has ended.
+The AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low from the fourth ``aclk`` edge after ``aresetn`` or ``rst_n`` falls, until every partition reports through ``sts_rst_done`` that its own reset has ended.
 The first AXI transfer after the later of the two resets is accepted in the first ``aclk`` cycle in which the ready outputs are high, and it takes effect.
 Samples are ignored while ``rst_n`` is asserted and while a plane clears.
-``res_valid`` and ``flag_valid`` are low from the fourth ``clk`` edge after ``rst_n`` falls until the reset has ended.
+``res_valid`` and ``flag_valid`` go low at the fourth ``clk`` edge after ``rst_n`` falls and stay low until the reset has ended.
 The resets may be asserted together in any order and released in any order; each then acts as in the table.
 
 Ports of ``btt_top``
@@ -182,7 +182,7 @@ The next turn marker is due 576 cycles after the last.
 
 A plane takes the masked slots in order.
 The bunch index of a slot is the number of set mask bits in the slots before it, so the first masked slot is bunch 0.
-Masked slots after the 64th set bit are ignored, and the plane raises its mask-excess flag.
+Masked slots after the 64th set bit are ignored, and the plane raises its mask-excess flag (``sts_excess``, once a turn at the first masked slot past the 64th, in every state but Disabled once a turn marker has been seen).
 
 Plane states
 ------------
@@ -199,7 +199,7 @@ A plane is in one of five states.
      - ignored, gates closed, no memory selected
      - Clearing, when enabled
    * - Clearing
-     - ignored; the ring (512 words) and both bin banks (256 words each, in parallel) are written with zeros in 512 cycles
+     - ignored; the entries in the queue are finished and their records sent, then the ring (512 words) and both bin banks (256 words each, in parallel) are written with zeros in 512 cycles, so a clear can last about 850 cycles
      - Waiting, when the clear ends
    * - Waiting
      - ignored
@@ -217,19 +217,22 @@ Since the ring and the bins of a clean plane hold zeros, a slot that a clean pla
 A live plane starts a clear in these cases:
 
 - at a turn marker that ends a turn in which no masked slot had ``smp_valid`` high;
-- at the first turn marker after a turn error;
+- after a turn error, at the first marker that is not early, at least 576 cycles after the previous one;
 - at the first turn marker after a delta queue overflow.
 
 A turn error is a turn marker that arrives earlier than 576 cycles after the previous one, or a missing marker at 576 cycles.
 An early marker starts a new turn at once.
 After a missing marker the plane processes no further slot until a marker arrives.
-The clear after a turn error starts at the first marker that arrives exactly 576 cycles after the previous marker, so the regular marker that follows an early one is a second turn error.
+Markers that stay away count one turn error.
+The clear after a turn error starts at the first marker that is not early, at least 576 cycles after the previous one, so the regular marker that follows an early one is a second turn error.
 From a turn error or an overflow until the clear starts, the plane processes no slot.
 A clean plane only counts a turn error and restarts its slot count at the marker.
+Turn errors are counted only in the Clean and Live states.
 A queue overflow drops the new entry; it cannot happen with legal traffic, since the queue holds 48 entries.
 
 Enabling a plane, and ``rst_n`` while a plane is enabled, start the clear.
 Disabling a plane stops sample intake at once, lets the queue and the bin pipeline drain without writing their results, discards any record still offered on ``pk_*``, and then closes the gates.
+After a disable of any length, the enable starts the clear once every unit has been flushed and the drain has ended.
 The top ignores ``pk_valid`` from a disabled plane, and discards a record of which it had taken only some beats.
 While a plane is disabled its memories are not selected.
 
@@ -268,7 +271,7 @@ The coefficient of bin k is w_k = (C_k + j S_k) / 2^14, the nearest 16-bit value
 E_k = (E_re,k + j E_im,k) / 2^34 is w_k^32 - 1, computed exactly and rounded to nearest.
 Because the magnitude of w_k is below one for most k, a plain sliding DFT would let the state decay while the subtracted x_old does not, so a steady tone would fade and leave a residue after it stops.
 Subtracting (1 + E_k) x_old removes the old sample with the weight that it has accumulated, and the window then telescopes to the sum of its last 32 samples.
-In the model check (``make model-check``) a tone at tune 0.125 (bin 4) of amplitude 20,000 keeps its magnitude of 319,894 from turn 40 to turn 50,000, and 100 turns after the tone stops the largest bin holds 1.1 position units.
+In the model check (``make model-check``) a tone x(n) = round(20,000 cos(2 pi n / 8)), n = 1, 2, ..., at tune 0.125 (bin 4) has the magnitude 319,894 at turns 40 and 50,000 and stays between 319,887 and 319,894 in between, and 100 turns after it stops the largest bin holds 1.1 position units.
 The table is generated by ``model/coefficients.py``, which writes ``rtl/common/btt_coeff_pkg.sv`` and the table in :doc:`coefficients`.
 
 The squared magnitude of the updated bin is P_i = re'^2 + im'^2, an unsigned number of 47 bits.
@@ -319,7 +322,8 @@ The top computes the tune word as follows.
 
 With P_p = 0 the tune word is 2048 ((k0 + p) mod 32).
 In the model check, the ideal magnitudes of a tone at 9.25 bins give the offset within 0.0005 bins over 24 amplitudes.
-A real position signal also puts its mirror frequency into the bins, so a single cosine at 9.25 bins reads between 9.231 and 9.269 bins depending on its phase, and the mean over 16 phases is within 0.0002 bins of 9.25.
+A real position signal also puts its mirror frequency into the bins, so a single cosine at 9.25 bins reads between 9.230 and 9.270 bins depending on its phase, and the mean over 16 phases is within 0.0002 bins of 9.25.
+Near a bin centre the mirror can make the farther neighbour the larger, and the tone then reads on the other side of the centre, up to twice its offset from it, within about 0.1 bin of a centre and up to 0.25 bin near bins 0 and 16.
 
 Growth and flags
 ----------------
@@ -366,7 +370,7 @@ Result word
 
 The result FIFO holds 16 words.
 A word that finds it full is dropped and counted in RESULT_DROPS; its flag record is issued all the same.
-The same word is written into the tune history at index 64 plane + bunch.
+Every result word, dropped or not, is written into the tune history at index 64 plane + bunch.
 
 Ordering
 --------
@@ -380,7 +384,7 @@ Register map
 Byte addresses on the AXI4-Lite port, 32-bit words.
 Writes honour ``s_axi_wstrb``; a write to a read-only or unmapped address is ignored; reads of unmapped addresses return zero.
 Every response is OKAY.
-Counters are 16 bits, hold at 65535 and are cleared by any write to their address.
+Counters are 16 bits, hold at 65535 and are cleared by any write to their address, whatever its strobes.
 
 .. list-table::
    :header-rows: 1
@@ -473,6 +477,8 @@ Counters are 16 bits, hold at 65535 and are cleared by any write to their addres
 
 K0 and MASK are written only while the plane is disabled.
 A write while the plane is enabled is ignored and sets bit 1 of its FLAGS.
+A write whose strobes select none of the register's bytes changes nothing and is not flagged.
+A write is refused once the plane's enable has reached it, and while memory BIST holds the enable back the write is taken.
 The write reaches the partition in the ``clk`` domain within 8 ``clk`` cycles of the write response, and a later enable always sees it.
 Configuration is reset by ``aresetn`` only.
 The history memories are not reset; a word is defined once the tracker has written it.
@@ -502,8 +508,11 @@ Where requests meet
      - CONTROL written while memory BIST runs
      - The register takes the value at once, and the enable reaches the planes only after BIST has ended, so the clear that it starts runs on the functional ports and removes the test patterns.
    * - Memories
-     - BIST start while a plane is enabled or the tracker is busy
+     - BIST start outside a run while a plane is enabled or the tracker is busy
      - Refused and reported as refused; no memory is touched.
+   * - Memories
+     - BIST start while a run is in progress
+     - Ignored; the run goes on.
    * - Partition records
      - Four planes offering records in one cycle
      - Round robin, one record a cycle; order between planes is free.
@@ -539,10 +548,11 @@ BIST_STATUS holds, from bit 0: bits 17:0 pass, one per memory; bit 18 done; bit 
 Memory 4p is plane p's ring memory for even bunches, 4p + 1 its ring memory for odd bunches, 4p + 2 its even bin bank and 4p + 3 its odd bin bank; memory 16 is the tune history and 17 the growth history.
 
 A start request crosses to ``clk`` through a two-stage synchronizer.
-It is accepted only while every bit of PLANE_EN is zero, every plane is disabled and the tracker and result path are idle; otherwise the run is refused.
+Outside a run it is accepted only while every bit of PLANE_EN is zero, every plane is disabled and the tracker and result path are idle; otherwise the run is refused.
 An accepted run clears done, refused, aborted and pass, sets busy, and tests all 18 memories in parallel through the macros' BIST ports with March C- (write 0; up: read 0, write 1; up: read 1, write 0; down: read 0, write 1; down: read 1, write 0; read 0) over every word, with all-zero and all-one data.
 The memory enables stay low in the cycle before and the cycle after each change of the macros' BIST enable.
 When every memory has finished, busy falls and done rises, with a pass bit for each memory that read every value it expected.
+The pass bits are set up to 8 cycles before busy falls and hold the result once done is set.
 ``rst_n`` during a run stops it and sets aborted.
 The memories then hold test patterns, which the clear on the next enable removes.
 The BIST status is reset by ``aresetn`` and read over AXI at BIST_RESULT as well.
@@ -582,7 +592,7 @@ Every input and output of the partition is registered at its boundary.
    * - ``cfg_write``
      - in
      - 1
-     - One-cycle configuration write strobe
+     - One-cycle configuration write strobe, which writes the bytes of the register that ``cfg_strobe`` selects and keeps the others. The top raises it only for a write that selects at least one of them.
    * - ``cfg_addr``
      - in
      - 4
@@ -591,6 +601,10 @@ Every input and output of the partition is registered at its boundary.
      - in
      - 16
      - Write data
+   * - ``cfg_strobe``
+     - in
+     - 2
+     - Byte strobes of the write, bit 0 for bits 7:0 and bit 1 for bits 15:8 of ``cfg_data``
    * - ``sts_rst_done``
      - out
      - 1
@@ -633,4 +647,4 @@ Every input and output of the partition is registered at its boundary.
      - Scan chain ends
 
 A record is sent as five beats; a beat moves in each cycle in which ``pk_valid`` and ``pk_ready`` are both high.
-The partition may offer the beats of one record back to back, and at most one record every six cycles.
+The partition may offer the beats of one record back to back, and at most one record every six cycles while ``pk_ready`` stays high; records held during a stall follow back to back.

@@ -509,7 +509,7 @@ The partition is a rectangle.
 The two ring memories (685.5 x 219.8 um each) stand in a row along its north edge with their pins facing south, and the two bin banks (784.5 x 118.8 um each) stand in a row along its south edge, flipped so that their pins face north.
 The logic fills the band between them.
 The bin row is set 70 um in from the west edge, and every partition pin lies on the south edge in that opening at the south-west corner, on Metal2 and Metal4, where 70 um of edge holds about 290 pins.
-The partition's interface, samples aside, is about 86 signals, because the peak record travels in beats.
+The partition's interface, samples aside, is about 88 signals, because the peak record travels in beats.
 The bin row needs 1,569 um of width and the 70 um opening, so the partition is about 1,710 um wide.
 At 53% starting utilization, counting cells and macros over the core, 17,000 cells and the four macros (488,000 um2) need about 860 um of height.
 Recomputed from the first synthesis of the complete RTL, 381,700 um2 of cells and 487,700 um2 of memories at 53% need a core of 1,640,000 um2.
