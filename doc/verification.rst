@@ -38,6 +38,28 @@ Runs
    * - ``interp``
      - Tones between bins against the model, the mean error at 9.25 bins, bunches that wait for their bank
 
+Case benches
+------------
+
+Three benches of their own cover cases that the top-level testbench does not reach, and each must fail on the RTL with the fix of its case reverted (``make bench-extra``, ``make bench-extra-bad``, run record RTL defects found in verification).
+The sign-off command runs the first two in its coverage and mutant checks, and its bench check runs only ``tb/btt_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench and run
+     - What it covers
+   * - ``tb/btt_plane_tb.sv``, ``short_disable``
+     - The partition at its own ports: disables of one and two ``clk`` cycles at random points of the record traffic, with no record offered after the disable until the plane has cleared and taken a marker, 32 tries a seed
+   * - ``tb/btt_plane_tb.sv``, ``overflow_once``
+     - 64 contiguous slots with ``pk_ready`` low for four turns: one overflow pulse until the clear, then a full turn of records
+   * - ``tb/btt_top_cases_tb.sv``, ``mask_strobes``
+     - K0 and MASK writes with every kind of byte strobe, disabled and enabled: the strobed bytes only, the refusal flag, and no change or flag for a write that strobes none of the register's bytes
+   * - ``tb/btt_top_cases_tb.sv``, ``bist_aresetn``
+     - ``aresetn`` during a BIST run: the status reads zero over AXI and JTAG, no run reports done, and a plane enabled at once after the reset starts its clear
+   * - ``tb/btt_status_handshake_tb.sv``
+     - The BIST status crossing, with the BIST control and the TAP wired as in the top, ``tck`` drifting against ``clk`` and the ``clk`` copy of ``aresetn`` at 300 phases: the word and its request change only after an acknowledge, and no capture falls within one ``tck`` period of a change of the word
+
 Figures
 -------
 
@@ -249,6 +271,8 @@ The assertions on memory collisions in the ring buffer, the bin engine and the g
 Known weaknesses
 ----------------
 
+- The TAP's copy of the BIST status refreshes only on ``tck`` edges, so after an ``aresetn`` while ``tck`` was stopped, a data-register scan of BIST_STATUS started right after ``tck`` restarts returns the word from before the reset. The wait of 7 ``tck`` cycles in the integration notes (Memory BIST over JTAG) covers it.
+- The busy bit that follows the partitions' BIST engines after an ``aresetn`` outlasts the top's sequence only while the AXI port is not ready, so no port test shows that part of the fix.
 - Memory selects in idle are not visible at the ports, so the testbench does not check them; the power-ratio script checks every SRAM enable over the idle window on the final netlist.
 - Turn errors during clearing and waiting, the clear count straight after ``rst_n`` and counter saturation at 65535 are not checked.
 - The timing simulation drives each input at the testbench's own time where that lies after the input's maximum delay (``smp*`` by 1.167 ns, ``tms`` and ``tdi`` by about 14.5 ns), and shows an unknown value in between, so a new value between the maximum delay and that time is not emulated. Neither the 100 ps that the constraints allow between ``clk`` and ``aclk`` nor the derates and clock uncertainty of sign-off are in it, and its first reset cycles are shorter than the period by up to half the clock's arrival (run record Timing simulation of the final netlist).
