@@ -9,7 +9,21 @@ unset_dont_use $hold_cells
 file mkdir $build/reports
 
 # port buffers
+# The repairs after the tree take buffers off and rebuild them, and once took trst_n's port
+# buffer off with them, which left its synchronizers on the pin, so each port's buffer and
+# the net from its pin are kept as they are.
 buffer_ports -buffer_cell $port_buffer
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [[[lindex $cells 0] getMaster] getName]]} {
+    set_dont_touch [[lindex $cells 0] getName]
+    set_dont_touch [$net getName]
+  }
+}
 detailed_placement
 
 # tree
