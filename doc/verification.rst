@@ -140,7 +140,7 @@ Timing simulation
 
 The same flat netlist also runs with SDF of the routed layouts at the slow corner (maximum delays, extraction with fill) and the fast corner (minimum delays, extraction without fill), with the kit's timed cell and memory models and every timing check on: setup, hold, recovery, removal and pulse width, with negative limits, and a violation makes its register unknown (``make timing-sim``, run record Timing simulation of the final netlist).
 The SDF comes from the flat timing session (``make sdf``), and an annotation check fails on any cell, path, net or check of the netlist that does not take its value from the file, except two kinds listed with their reasons.
-The checks are off only on the data pins of the synchronizers' eight first-stage registers, which a query finds from the wrappers.
+The checks are off only on the synchronizers' pins that take data from outside their wrapper in another clock, which a query finds: the data pins of the nine first stages, and the reset pins of the second stages of the two TAP reset synchronizers, which release with the first stage's while their data is the reset value already.
 
 A harness beside the locked testbench clocks the netlist so that the constraints' reference register sees the testbench's edges, makes each synchronous input unknown from its minimum to its maximum input delay, and holds each output to be stable and known inside its output window.
 Every run of the testbench passes this way at both corners, with the FIGURE lines of the RTL.

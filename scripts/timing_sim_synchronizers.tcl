@@ -66,9 +66,9 @@ set registers [get_cells [all_registers -cells]]
 
 # Clocks of a pin, or the port or constant that drives it. A port comes as a pin without an
 # instance in its name.
-proc sources {pin} {
+proc start_sources {starts} {
   set found {}
-  foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs all] {
+  foreach start $starts {
     if {[string first / [get_full_name $start]] < 0} {
       set port [get_full_name $start]
       lappend found [expr {[dict exists $::port_clocks $port] ? [dict get $::port_clocks $port] : "port $port"}]
@@ -97,33 +97,15 @@ foreach wrapper $wrappers {
   }
   set names [lmap register $own {get_full_name $register}]
 
-  # the first stage takes no data from a register of its own wrapper
-  set first {}
+  # Every pin that takes data from outside the wrapper in another clock is a synchronizer
+  # input: the first stage's data, and in a reset synchronizer with an asynchronous reset
+  # also the later stages' reset pins, which release with the first stage's but whose data is
+  # the reset value already.
+  set listed 0
   foreach register $own {
-    set inside 0
-    foreach pin [get_pins -of_objects $register -filter "direction == input"] {
-      if {[llength [get_property $pin clocks]] > 0} {
-        continue
-      }
-      foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs all] {
-        if {[string first / [get_full_name $start]] >= 0 && [get_full_name [get_cells -of_objects $start]] in $names} {
-          set inside 1
-        }
-      }
-    }
-    if {!$inside} {
-      lappend first $register
-    }
-  }
-  if {[llength $first] == 0} {
-    error "$module $path: no register takes its data from outside the wrapper"
-  }
-
-  foreach register $first {
     set name [get_full_name $register]
     set cell [get_property $register ref_name]
     set capture ""
-    set asynchronous {}
     foreach pin [get_pins -of_objects $register -filter "direction == input"] {
       set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
       if {[llength $clocks] > 0} {
@@ -137,19 +119,24 @@ foreach wrapper $wrappers {
       if {[llength [get_property $pin clocks]] > 0} {
         continue
       }
-      set data [lsearch -all -inline -not [sources $pin] constant]
-      if {[llength $data] > 0 && $data ne $capture} {
-        lappend asynchronous [list [get_name $pin] [join $data ,]]
+      set outside {}
+      foreach start [get_fanin -to $pin -startpoints_only -flat -trace_arcs all] {
+        if {[string first / [get_full_name $start]] < 0 || [get_full_name [get_cells -of_objects $start]] ni $names} {
+          lappend outside $start
+        }
       }
+      set data [lsearch -all -inline -not [start_sources $outside] constant]
+      if {[llength $data] == 0 || $data eq $capture} {
+        continue
+      }
+      set data [join $data ,]
+      puts $output [join [list $name $cell [get_name $pin] $data $capture "$module $path"] \t]
+      puts "$name [get_name $pin]: data $data, captured by $capture ($module $path)"
+      incr listed
     }
-    if {[llength $asynchronous] == 0} {
-      error "$name, first stage of $module $path, takes no asynchronous data"
-    }
-    foreach entry $asynchronous {
-      lassign $entry pin data
-      puts $output [join [list $name $cell $pin $data $capture "$module $path"] \t]
-      puts "$name $pin: data $data, captured by $capture ($module $path)"
-    }
+  }
+  if {$listed == 0} {
+    error "$module $path takes no asynchronous data"
   }
 }
 close $output
