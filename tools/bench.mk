@@ -113,7 +113,7 @@ EXTRA_DIR = $(BENCH_DIR)/extra
 EXTRA_THREADS ?= 3
 EXTRA_BENCHES := btt_plane_tb btt_top_cases_tb btt_status_handshake_tb
 EXTRA_RUNS_btt_plane_tb := +test=short_disable,+seed=1 +test=short_disable,+seed=2 +test=overflow_once,+seed=3
-EXTRA_RUNS_btt_top_cases_tb := +test=mask_strobes,+seed=1 +test=bist_aresetn,+seed=2
+EXTRA_RUNS_btt_top_cases_tb := +test=mask_strobes,+seed=1 +test=bist_aresetn,+seed=2 +test=counter_clears,+seed=3
 EXTRA_RUNS_btt_status_handshake_tb := +seed=1
 EXTRA_HANDSHAKE_RTL := rtl/common/btt_sync.sv rtl/top/btt_bist_control.sv rtl/top/btt_jtag_tap.sv rtl/top/btt_tap_reset_sync.sv
 EXTRA_BAD := mask_strobe_dropped:btt_top_cases_tb:+test=mask_strobes,+seed=1 \
