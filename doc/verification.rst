@@ -57,6 +57,8 @@ The sign-off command runs the first two in its coverage and mutant checks, and i
      - K0 and MASK writes with every kind of byte strobe, disabled and enabled: the strobed bytes only, the refusal flag, and no change or flag for a write that strobes none of the register's bytes
    * - ``tb/btt_top_cases_tb.sv``, ``bist_aresetn``
      - ``aresetn`` during a BIST run: the status reads zero over AXI and JTAG, no run reports done, and a plane enabled at once after the reset starts its clear
+   * - ``tb/btt_top_cases_tb.sv``, ``counter_clears``
+     - Events counted on all four planes, then a write with each kind of strobe to one counter of one plane at a time: exactly that counter clears and the other fifteen stay
    * - ``tb/btt_status_handshake_tb.sv``
      - The BIST status crossing, with the BIST control and the TAP wired as in the top, ``tck`` drifting against ``clk`` and the ``clk`` copy of ``aresetn`` at 300 phases: the word and its request change only after an acknowledge, and no capture falls within one ``tck`` period of a change of the word
 

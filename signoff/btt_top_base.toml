@@ -128,7 +128,7 @@ reason = "the status word holds still while its request toggles, and the TAP tak
 [[extra_bench]]
 top = "btt_top_cases_tb"
 files = ["tb/btt_top_cases_tb.sv"]
-plusargs = ["+test=mask_strobes +seed=1", "+test=bist_aresetn +seed=2"]
+plusargs = ["+test=mask_strobes +seed=1", "+test=bist_aresetn +seed=2", "+test=counter_clears +seed=3"]
 
 [[inserted]]
 hold = { scan_en = 0 }

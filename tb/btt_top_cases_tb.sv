@@ -159,9 +159,11 @@ module btt_top_cases_tb;
     end
   endfunction
 
-  // samples: every slot of the beam plane valid, each slot a tone at its own bin
+  // samples: the beam plane, or every plane, valid in the first beam_slots slots, each slot a tone at its own bin
 
   int beam_plane = 2;
+  bit beam_all_planes = 0;
+  int beam_slots = SLOTS;
   bit beam_on = 0;
   int phase = TURN_CYCLES - 9;
   int turn = 0;
@@ -188,10 +190,13 @@ module btt_top_cases_tb;
       smp_valid[p] = 1'b0;
       smp_data[p] = 16'h0000;
     end
-    if (beam_on && phase % SLOT_CYCLES == 0) begin
+    if (beam_on && phase % SLOT_CYCLES == 0 && phase / SLOT_CYCLES < beam_slots) begin
       slot = phase / SLOT_CYCLES;
-      smp_valid[beam_plane] = 1'b1;
-      smp_data[beam_plane] = sample_value(slot);
+      for (int p = 0; p < PLANES; p++)
+        if (p == beam_plane || beam_all_planes) begin
+          smp_valid[p] = 1'b1;
+          smp_data[p] = sample_value(slot);
+        end
     end
   endfunction
 
@@ -214,7 +219,7 @@ module btt_top_cases_tb;
     p = word[31:30];
     bunch = word[29:24];
     words_seen++;
-    if (p != beam_plane) begin
+    if (p != beam_plane && !beam_all_planes) begin
       fail($sformatf("result word %08h of plane %0d, which has no beam", word, p));
       return;
     end
@@ -385,6 +390,23 @@ module btt_top_cases_tb;
   function automatic logic [11:0] plane_base(int p);
     return 12'(256 * (p + 1));
   endfunction
+
+  // event counters of every plane, TURN_ERRORS to CLEARS
+
+  localparam int COUNTERS = 4;
+  localparam string COUNTER_NAME [COUNTERS] = '{"TURN_ERRORS", "OVERFLOWS", "MISSED", "CLEARS"};
+
+  logic [31:0] counter_value [PLANES][COUNTERS];
+
+  function automatic logic [11:0] counter_address(int p, int c);
+    return plane_base(p) + 12'h040 + 12'(4 * c);
+  endfunction
+
+  task automatic read_counters();
+    for (int p = 0; p < PLANES; p++)
+      for (int c = 0; c < COUNTERS; c++)
+        axi_read(counter_address(p, c), counter_value[p][c]);
+  endtask
 
   // JTAG
 
@@ -608,6 +630,107 @@ module btt_top_cases_tb;
       fail($sformatf("BIST_STATUS %06h over JTAG after aresetn", status));
   endtask
 
+  task automatic run_counter_clears();
+    logic [31:0] value;
+    logic [31:0] expected [PLANES][COUNTERS];
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int waited;
+
+    // plane p masks slots 0 to 3 + p, and only slots 0 and 1 carry a position
+    for (int p = 0; p < PLANES; p++)
+      axi_write(plane_base(p) + 12'h004, 32'((1 << (4 + p)) - 1), 4'hf);
+    beam_all_planes = 1;
+    beam_slots = 2;
+    expected_bunches = 7;
+    beam_on = 1;
+    axi_write(CONTROL, 32'h0000_000f, 4'hf);
+
+    // every plane live
+    waited = 0;
+    do begin
+      wait_marker();
+      step_cycles(30);
+      axi_read(STATUS, value);
+      waited++;
+    end while (value[7:4] !== 4'hf && waited < 6);
+    if (value[7:4] !== 4'hf)
+      fail($sformatf("STATUS %08h, not every plane live %0d turns after the enable", value, waited));
+    repeat (2)
+      wait_marker();
+
+    // a turn without positions clears every plane, which then rests clean
+    beam_on = 0;
+    wait_marker();
+    wait_marker();
+    step_cycles(30);
+    expect_register(STATUS, 32'hff, 32'h0f, "STATUS after a turn without positions");
+    waited = 0;
+    do begin
+      step_cycles(50);
+      axi_read(STATUS, value);
+      waited += 50;
+    end while (value[7:0] !== 8'h00 && waited < 3000);
+    if (value[7:0] !== 8'h00)
+      fail($sformatf("STATUS %08h, the planes did not end their clear", value));
+    wait_marker();
+
+    // The marker is brought forward 200 cycles into the turn. A clean plane counts one turn error
+    // and restarts its turn, and the next marker comes a full turn later.
+    step_cycles(200);
+    phase = TURN_CYCLES - 1;
+    wait_marker();
+    wait_marker();
+    step_cycles(30);
+
+    // every counter but OVERFLOWS holds events, and all of them stay still
+    read_counters();
+    for (int p = 0; p < PLANES; p++) begin
+      $display("plane %0d counters: TURN_ERRORS %0d, OVERFLOWS %0d, MISSED %0d, CLEARS %0d",
+               p, counter_value[p][0], counter_value[p][1], counter_value[p][2], counter_value[p][3]);
+      if (counter_value[p][0] !== 32'd1)
+        fail($sformatf("plane %0d TURN_ERRORS reads %0d after one early marker", p, counter_value[p][0]));
+      if (counter_value[p][1] !== 32'd0)
+        fail($sformatf("plane %0d OVERFLOWS reads %0d with legal traffic", p, counter_value[p][1]));
+      if (counter_value[p][2] === 32'd0)
+        fail($sformatf("plane %0d MISSED reads 0 after live turns with masked slots empty", p));
+      if (counter_value[p][3] !== 32'd2)
+        fail($sformatf("plane %0d CLEARS reads %0d after its enable and one turn without positions", p, counter_value[p][3]));
+      for (int c = 0; c < COUNTERS; c++)
+        expected[p][c] = counter_value[p][c];
+    end
+    wait_marker();
+    step_cycles(30);
+    read_counters();
+    for (int p = 0; p < PLANES; p++)
+      for (int c = 0; c < COUNTERS; c++)
+        if (counter_value[p][c] !== expected[p][c])
+          fail($sformatf("plane %0d %s moved from %0d to %0d with the planes at rest",
+                         p, COUNTER_NAME[c], expected[p][c], counter_value[p][c]));
+
+    // clear one counter of one plane at a time, with each plane and counter meeting every strobe pattern
+    for (int c = 0; c < COUNTERS; c++) begin
+      for (int p = 0; p < PLANES; p++) begin
+        data = $urandom();
+        case ((p + c) % 4)
+          0: strobe = 4'h0;
+          1: strobe = 4'hf;
+          2: strobe = 4'h2;
+          default: strobe = 4'h8;
+        endcase
+        axi_write(counter_address(p, c), data, strobe);
+        step_cycles(12);
+        expected[p][c] = 32'd0;
+        read_counters();
+        for (int q = 0; q < PLANES; q++)
+          for (int d = 0; d < COUNTERS; d++)
+            if (counter_value[q][d] !== expected[q][d])
+              fail($sformatf("plane %0d %s reads %0d, expected %0d, after writing %08h with WSTRB 0x%h to plane %0d %s",
+                             q, COUNTER_NAME[d], counter_value[q][d], expected[q][d], data, strobe, p, COUNTER_NAME[c]));
+      end
+    end
+  endtask
+
   // run
 
   initial begin
@@ -657,6 +780,7 @@ module btt_top_cases_tb;
     case (test_name)
       "mask_strobes": run_mask_strobes();
       "bist_aresetn": run_bist_aresetn();
+      "counter_clears": run_counter_clears();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
