@@ -244,7 +244,7 @@ signoff:
 	{ $(call signoff_step,timing-sim-release,timing-sim-release,TIMING_SIM_JOBS=$(TIMING_SIM_SIGNOFF_JOBS)) || true; \
 	  touch $(BUILD)/signoff_logs/timing-sim.done; } > /dev/null 2>&1 &
 	$(call signoff_step,signoff-plane,signoff-plane,SIGNOFF_FLAGS=--record)
-	{ for step in $(TOP_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_FLAGS=--record SIGNOFF_CORES=$(TOP_CORES)) & done; \
+	{ { for step in $(TOP_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_FLAGS=--record SIGNOFF_CORES=$(TOP_CORES)); done; } & \
 	  for step in $(SIDE_STEPS); do $(call signoff_step,$$step,$$step,SIGNOFF_CORES=$(SIDE_CORES)) & done; \
 	  for step in $(SIGNOFF_CHECKS); do $(call signoff_step,$$step,$$step,); done; \
 	  wait; }
@@ -294,8 +294,9 @@ signoff-top-bars: gds-top views-plane
 	test -f $(PLANE_SIGNOFF)/report.json || { echo "no sign-off run of btt_plane in $(PLANE_SIGNOFF)"; exit 1; }
 	signoff run signoff/btt_top.toml --out $(TOP_RELEASE_SIGNOFF) -j $(SIGNOFF_CORES) --release
 
-# A release: the whole sign-off, with the top's release-bar run and the partition's beside
-# the top's sign-off run, the gate on all three, then the hand-off.
+# A release: the whole sign-off, with the partition's release-bar run beside the top's sign-off
+# run and the top's release-bar run after it, since the bars compare the top's figures with
+# the record that its sign-off run renews; the gate on all three, then the hand-off.
 .PHONY: release signoff-top-bars
 release:
 	$(MAKE) --no-print-directory signoff TOP_STEPS="signoff-top signoff-top-bars" TOP_CORES=6 \
