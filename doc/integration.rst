@@ -172,9 +172,9 @@ Power
 -----
 
 The chip's TopMetal2 grid must carry into each tap at least the current below, which ``make check-em`` takes from the drop analysis of ``make ir-maps`` at 1.25 times full-load power.
-Full load there is the 161.29 mW of the project's own flat power run, with every driven net's activity from the testbench on the flat final netlist at the typical corner, so each rail carries 168.0 mA in all (run records Electromigration of the supply grids and signal nets, and Power ratios and drop maps).
-The west taps carry the most, up to 41.11 mA.
-With the typical corner's delays in the activity, glitches raise full load by about a quarter and the largest tap current to 49.36 mA (201.4 mA a rail), a figure measured once and not held to the release's checks.
+Full load there is the 162.88 mW of the project's own flat power run, with every driven net's activity from the testbench on the flat final netlist at the typical corner, so each rail carries 169.7 mA in all (run records Electromigration of the supply grids and signal nets, and Power ratios and drop maps).
+The west taps carry the most, up to 41.10 mA, on the layouts of commit f75c9a6 (run record Sign-off of the mended RTL).
+With the typical corner's delays in the activity, glitches raised full load by about a quarter and the largest tap current to 49.36 mA (201.4 mA a rail) on the layouts of release 1.4, a figure measured once and not held to the release's checks.
 
 .. list-table:: Tap currents at 1.25 times full load
    :header-rows: 1
@@ -182,26 +182,26 @@ With the typical corner's delays in the activity, glitches raise full load by ab
    * - Tap
      - ``VDD`` (mA)
      - ``VSS`` (mA)
-   * - North, x = 617.64 um
-     - 30.65
-     - 31.84
-   * - North, x = 1852.56 um
-     - 31.56
-     - 30.44
-   * - North, x = 3087.48 um
-     - 30.77
-     - 31.57
+   * - North, x = 617.80 um
+     - 30.83
+     - 31.60
+   * - North, x = 1853.04 um
+     - 32.39
+     - 32.47
+   * - North, x = 3088.28 um
+     - 30.97
+     - 31.34
    * - West, beside ``u_plane2``
-     - 38.48
-     - 41.11
+     - 38.67
+     - 41.10
    * - West, beside ``u_plane3``
-     - 36.57
-     - 33.05
+     - 36.80
+     - 33.16
 
 The same check holds every wire and via of the block's grid, and every signal net, to the current-density limits of the kit's process specification (section Maximum Current Densities), which hold for 11 years at 105 C.
 The specification of the block gives no mission profile, and its slow timing corner is at 125 C, so the chip must judge the block's ratios against its own profile.
-At 1.25 times full load the highest ratio of current to limit in the grid is 0.402, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.308 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
-In the signal nets the highest ratio is 0.322, on a clock net of the top at a single Via4 cut, by a bound that takes all of a net's charge through its driver's weakest wire and via.
+At 1.25 times full load the highest ratio of current to limit in the grid is 0.404, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.309 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
+In the signal nets the highest ratio is 0.246, on a clock net of the top at a single Via4 cut, by a bound that takes all of a net's charge through its driver's weakest wire and via.
 The memories' own grids and currents are the kit's, and figures next to their pins are estimates from their typical Liberty.
 
 Scan test
@@ -421,10 +421,10 @@ The block draws nothing in the notch beyond the sample pins that touch its edges
 The block's fill keeps 3 um from its pins, so the chip's wires can land on them.
 Metal fill lies in the block's DEF (FILLS) as well as in its GDS, and Activ fill only in the GDS.
 
-The densities of the filled block over its outline come from the sign-off runs of release 1.2, and every global minimum is met.
+The densities of the filled block over its outline come from the sign-off runs of commit f75c9a6, and every global minimum is met.
 The kit's deck flags 8 to 13 windows of 800 um a layer at the top, all over the notch, because it counts the notch as empty.
-Within the outline the lowest of them holds 29.2% (Metal2).
-For every window to meet 25% on the chip, the notch's part of the worst window needs at least 24.2% of Metal2 from the neighbour's block, 21.1% to 23.7% of the other metals and 22.9% of Activ, against the 25% that the kit's rule asks of any window.
+Within the outline the lowest of them holds 28.9% (Metal2).
+For every window to meet 25% on the chip, the notch's part of the worst window needs at least 24.3% of Metal2 from the neighbour's block, 20.2% to 23.6% of the other metals and 22.8% of Activ, against the 25% that the kit's rule asks of any window.
 Where the notch's part of each such window holds 25% of Activ and of each of Metal1 to Metal5, every window meets its minimum.
 
 .. list-table::
@@ -435,39 +435,39 @@ Where the notch's part of each such window holds 25% of Activ and of each of Met
      - Top
      - Kit's global range
    * - Activ
-     - 37.81%
-     - 36.93%
+     - 37.75%
+     - 36.86%
      - 35% to 55%
    * - GatPoly
-     - 23.54%
-     - 21.91%
+     - 23.42%
+     - 21.73%
      - at least 15%
    * - Metal1
-     - 38.24%
-     - 38.54%
+     - 38.11%
+     - 38.46%
      - 35% to 60%
    * - Metal2
-     - 35.82%
-     - 35.51%
+     - 35.53%
+     - 35.23%
      - 35% to 60%
    * - Metal3
-     - 37.25%
-     - 37.07%
+     - 37.16%
+     - 37.06%
      - 35% to 60%
    * - Metal4
-     - 40.61%
-     - 40.02%
+     - 39.40%
+     - 38.97%
      - 35% to 60%
    * - Metal5
-     - 45.17%
-     - 43.78%
+     - 43.89%
+     - 42.85%
      - 35% to 60%
    * - TopMetal1
-     - 40.10%
-     - 38.59%
+     - 38.64%
+     - 37.49%
      - 25% to 70%
    * - TopMetal2
-     - 25.14%
+     - 25.13%
      - 40.41%
      - 25% to 70%
 
@@ -477,7 +477,7 @@ Delivered views
 ``make handoff`` collects the delivery of each level in ``build/handoff/btt_plane`` and ``build/handoff/btt_top``: GDS, LEF, Liberty at the slow, typical and fast corners, the gate netlist, SPEF at the three corners, a self-contained SDC of each mode (``func``, ``shift``, ``bist``), the idle, partial-load and full-load power reports (the partition's per copy), the drop maps per rail with their worst figures, SDF at the slow and fast corners, and the current-density reports of the grid (each level) and the signal nets (with the top), whose top grid report gives each tap's current.
 Each folder has a ``manifest.txt`` that names every file with the make target that built it, its checksum, the commit, and the sign-off run that read that exact content, and the target fails unless that run passed on the same files.
 The top may also be handed off from a sign-off run that is open only on items that ``signoff/pending`` lists, and its manifest then says that it is not signed off and names those items.
-``make release`` runs ``make signoff`` with the top's release-bar run and the partition's beside the top's sign-off run, then a gate, then the hand-off.
+``make release`` runs ``make signoff`` with the partition's release-bar run beside the top's sign-off run and the top's release-bar run after it, then a gate, then the hand-off.
 The gate reads each run's ``report.json`` and passes when the partition gives SIGNOFF PASS at the release bars, the top gives SIGNOFF PASS or OPEN, the top's release-bar run fails only on listed items, both top runs read the same files, and every other step passed.
 Release 1.4 is the hand-off of commit 936e6b9, with the layouts of release 1.3, SDF at the slow and fast corners added, and the power, drop and current-density reports read with every driven net's activity (run record Release 1.4).
 Release 1.3 is the hand-off of commit a8c9377, with the layouts of release 1.2 and the current-density reports added, and the top open on the density windows over the notch (run record Release 1.3).

@@ -65,7 +65,7 @@ The sign-off command runs the first two in its coverage and mutant checks, and i
 Figures
 -------
 
-From the sign-off command's bench check on the partition's whole run (``build/signoff/btt_plane``) and the function runs of both levels:
+From the sign-off runs of both levels on commit f75c9a6 (run record Sign-off of the mended RTL), mutants counted by the design's own bench alone:
 
 .. list-table::
    :header-rows: 1
@@ -77,16 +77,16 @@ From the sign-off command's bench check on the partition's whole run (``build/si
      - 256
      - at least 256
    * - Flag latency, uncontended
-     - 33 cycles
+     - 32 cycles
      - at most 40
    * - Line coverage, top and partition
-     - 98.5% and 97.8%
+     - 98.5% and 97.9%
      - 90%
    * - Branch coverage, top and partition
-     - 96.4% and 95.7%
+     - 96.6% and 96.6%
      - 90%
    * - Mutants caught, top
-     - 28 of 30, and 19 of 20 in control logic
+     - 27 of 30, and 18 of 20 in control logic
      - 26 and 14
    * - Mutants caught, partition
      - 27 of 30, and 19 of 20 in control logic
@@ -237,8 +237,10 @@ No constraint of either level limits the slew on clock paths, so the slew check 
 Surviving mutants
 -----------------
 
-Each survivor was applied by hand to a copy of the RTL and run through all eleven runs.
-None of the seven below changes a behaviour that the interface defines at the ports, so no port-level test can catch it; they are listed here and the design is not changed for them.
+The list is the draw of the sign-off runs of commit f75c9a6, whose RTL mends the defects of run record RTL defects found in verification.
+The six survivors that the draw of release 1.4 also held were applied by hand then to a copy of the RTL and run through all eleven runs; the two new ones below were judged from the RTL alone and not applied by hand.
+None of them changes a behaviour that the interface defines at the ports, so no port-level test can catch it; they are listed here and the design is not changed for them.
+A third new survivor, a write to one plane's counter clearing the neighbouring plane's, is caught by the ``counter_clears`` run of the top's case bench, which the sign-off's mutant check runs; by the design's own bench alone, which binds at a release, it still survives (top 27 of 30 and 18 of 20, partition 27 of 30 and 19 of 20).
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +258,17 @@ None of the seven below changes a behaviour that the interface defines at the po
      - The tracker's turn reference set one cycle after a reset or disable ends
      - Matters only before the first marker, when the plane is still clearing or waiting.
    * - partition
-     - The record output's clock gate always open
-     - Power only; ``pk_data`` differs only while ``pk_valid`` is low.
+     - The tracker's clock gate no longer opened by the absence of the kill
+     - The first cycle of a disable opens it (``flush``) and the enable opens it otherwise, so it only closes a cycle earlier when a disable begins.
    * - top
      - The mid-record term of plane 2's ``pk_ready`` stuck at 0
      - A record starts only when the other buffer entry is free, so the term never decides ``pk_ready``.
    * - top
      - The AXI history read's issued flag resetting to 1
      - The read is repeated until acknowledged and returns the word of a few cycles later; the interface fixes no latency for it.
+   * - top
+     - The partition's address, data and strobe registers loaded in every cycle but a configuration write's
+     - The AXI slave holds the command's address, data and strobes from before its toggle until the response, so the registers hold the same values when the write is issued; they only change between writes, when no write is issued.
    * - top
      - The history memories' BIST finishing two cycles early
      - The 256-word history test finishes long before the planes' 512-word test, and done waits for the planes.

@@ -226,7 +226,7 @@ Picture
 
 .. image:: pictures/btt_top_routed.png
 
-The routed top of release 1.1 (commit 67e3fe6), from ``make runs/pictures/btt_top_routed.png``.
+The routed top, from ``make runs/pictures/btt_top_routed.png``, which draws it again with each layout; the picture now shows the layout of commit f75c9a6, and the one of release 1.1 (commit 67e3fe6) is in that release's tree.
 
 Not checked
 -----------

@@ -65,3 +65,11 @@ power_timed_typical,btt_top,power ratios from activity with the typical corner's
 release_1_4,btt_plane,release-bar sign-off (SIGNOFF PASS) in make release from an empty build; check-cell-loads open on 5 inverters that drive nothing,0.750,0,0.047,sign-off,0,0,not recorded,Release 1.4
 release_1_4,btt_top,sign-off SIGNOFF OPEN and release bars SIGNOFF FAIL on the listed density windows over the notch alone; timing simulation subset PASS; current-density check PASS (worst 0.402 grid and 0.322 signal net),1.132,0,0.062,sign-off,0,61 density window markers (listed in signoff/pending),537282,Release 1.4
 release_1_4_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.654,0,0.060,flat timing,0,not run,not recorded,Release 1.4
+mended_rtl_first,btt_plane,flow to GDS with the flow of release 1.4 on the mended RTL (routed setup 0.525 ns),0.525,0,0.056,flow's extraction,0,not run,not recorded,Layouts of the mended RTL
+mended_rtl_first_flat,btt_top,flat timing and flat clock-tree limits (FAIL: aclk -0.059 ns at the fast corner; flat setup +0.507 ns under the plan's 0.6 ns),0.507,0,0.066,flat timing,0,not run,not recorded,Layouts of the mended RTL
+mended_rtl_routed_margin,btt_plane,ECO stage repairing setup to 0.7 ns on the extracted wires,0.703,0,0.126,flow's extraction,0,not run,not recorded,Layouts of the mended RTL
+mended_rtl_aclk_chain_flat,btt_top,flat timing and flat clock-tree limits with sg13g2_buf_8 in the aclk chain (PASS),0.660,0,0.067,flat timing,0,not run,not recorded,Layouts of the mended RTL
+mended_rtl_port_buffers_flat,btt_top,flat timing and flat clock-tree limits with the port buffers kept (PASS),0.680,0,0.070,flat timing,0,not run,not recorded,Layouts of the mended RTL
+signoff_f75c9a6,btt_plane,sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS) in make release from an empty build,0.772,0,0.126,sign-off,0,0,not recorded,Sign-off of the mended RTL
+signoff_f75c9a6,btt_top,sign-off SIGNOFF OPEN on the listed density windows over the notch alone; own checks PASS but check-cell-loads (listed) and the timing-simulation subset (PASS after commit 92886a2),0.886,0,0.070,sign-off,0,61 density window markers (listed in signoff/pending),545312,Sign-off of the mended RTL
+signoff_f75c9a6_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.680,0,0.070,flat timing,0,not run,not recorded,Sign-off of the mended RTL
