@@ -5,35 +5,38 @@ Waterton-BTT is a four-plane bunch-by-bunch tune and instability tracker for a c
 Each plane keeps a 32-turn sliding DFT of eight bins for every filled bunch, finds the peak bin and sends it to the top, which interpolates the tune, tracks the peak's growth from turn to turn and flags unstable bunches.
 It is implemented in IHP SG13G2 at a 120 MHz core clock as two hardened levels: the plane partition `btt_plane`, placed four times, and the top `btt_top`, with 18 SRAM macros in all.
 
-![The routed and filled top level of commit 8a5034c, whose GDS releases 1.2 to 1.4 ship unchanged, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
+![The routed and filled top level of commit f75c9a6, from `make runs/pictures/btt_top_routed.png`](runs/pictures/btt_top_routed.png)
 
 Status
 ------
 
-Release 1.4 is commit 936e6b9, with the layouts of releases 1.2 and 1.3 (the same GDS), a timing simulation of the flat final netlist with SDF at the slow and fast corners, and power, drop and current density measured with every driven net's activity from the testbench.
-One run of `make release THREADS=8` from an empty build folder on that commit built it (run record Release 1.4):
+The current commits carry the RTL mended for five defects found in verification (run record RTL defects found in verification) on new layouts of both levels (run record Layouts of the mended RTL).
+One run of `make release THREADS=8` from an empty build folder on commit f75c9a6 rebuilt them and ran every step of a release on them (run record Sign-off of the mended RTL):
 
     SIGNOFF PASS btt_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN btt_top (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
-    SIGNOFF FAIL btt_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL btt_top (not signed off): 29 passed; failed: drc, record; not applicable: frozen, rebuilt, faults
 
 The lines are the partition at the release bars, the top's sign-off run and the top at the release bars.
+The top's release-bar run failed its record check as well as the listed windows, because the release ran it beside the top's sign-off run, which renews the record, so it compared the new layout with release 1.4's record; commit d294025 runs the two in sequence.
+The timing simulation's subset failed on one recovery check of the new `clk`-side TAP reset synchronizer's second stage, whose data is the reset value at that edge, and passed when run again on the same build after commit 92886a2 listed that pin with the synchronizers' inputs.
+The gate failed on those two steps, so the run built no hand-off, and the top's release-bar run repeated after the renewed record had passed every check before DRC when these records were written; its DRC, the gate and the hand-off are still to be run on these layouts.
 The partition is signed off.
 The top is not: its DRC fails only on the density rules of the 800 um windows that straddle the notch (rule/AFil.g2 and rule/M1Fil.h to rule/M5Fil.h), which the kit's deck counts as empty there.
 No content of the block can meet them, since the worst window would reach at most 15.6% with its part inside the outline full (run record Fill of both levels).
 Those rules stand in `signoff/pending` with reasons that start with `tool:`, and `make check-density-windows` stands in for them within the outline.
-Release 1.1 (commit 67e3fe6) is the last release signed off at both levels, and it carries no fill.
+Release 1.4 (commit 936e6b9) is the last release, with the RTL before these mends, and release 1.1 (commit 67e3fe6) the last signed off at both levels, without fill.
 
 | Purpose | Release | What the chip must still do |
 |---|---|---|
-| A filled block, every view from the filled layout, with SDF, tap currents and current-density figures | 1.4 | bring the neighbour's part of each window over the notch to at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, run the density rules on the whole chip, and derate the current-density limits for its own mission profile (Integration notes, Fill and density, and Power) |
+| A filled block, every view from the filled layout, with SDF, tap currents and current-density figures | 1.4, and commit f75c9a6 with the mended RTL | bring the neighbour's part of each window over the notch to at least 24.3% of Metal2, 20.2% to 23.6% of the other metals and 22.8% of Activ (24.2%, 21.1% to 23.7% and 22.9% for release 1.4), run the density rules on the whole chip, and derate the current-density limits for its own mission profile (Integration notes, Fill and density, and Power) |
 | A block signed off at both levels by the sign-off command | 1.1 | fill the outline to the kit's global minimums and to 25% in any 800 um window (Integration notes, Fill and density) |
 
 Open items:
 
 - The top's density windows over the notch, above.
-- Five inverters of the partition that drive nothing: `make check-cell-loads` fails on them and the gate lists it as open, since each fix tried moved the top's clock tree over a flat limit (run record Plane partition, cells that drive nothing).
-- The alignment of `aclk`, within its limit but with a tree stage that once missed it, and the clock power of the balance's leaf buffers.
+- An inverter of the partition that drives nothing (five in release 1.4): `make check-cell-loads` fails on it and the gate lists it as open, since each fix tried on release 1.3's layouts moved the top's clock tree over a flat limit (run records Plane partition, cells that drive nothing, and Layouts of the mended RTL).
+- The alignment of `aclk`, within its limit but missed once on the way to these layouts, the spread of `clk` at 0.279 ns against 0.30 ns, and the clock power of the balance's leaf buffers.
 - The known weaknesses in Verification (Known weaknesses), among them the fill that sign-off's extraction leaves out, the partition's TopMetal2 margin, the temperature basis of the current-density limits, scan checked by shifting and one random capture pattern, and what the timing simulation does not emulate.
 
 Releases:
@@ -51,54 +54,54 @@ Each release is rebuilt from its own commit, in a fresh clone with an empty buil
 Targets and results
 -------------------
 
-Figures come from the release run of release 1.4 (run record Release 1.4); the run records are in `runs/`.
+Figures come from the run of `make release` on commit f75c9a6 (run record Sign-off of the mended RTL); the run records are in `runs/`.
 The current-density rows hold currents to the kit's limits (its process specification, section Maximum Current Densities, for 11 years at 105 C), not to limits of the specification.
 
-| Target | Limit | Release 1.4 | Run |
+| Target | Limit | Commit f75c9a6 | Run |
 |---|---|---|---|
-| Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.750 ns | partition's release-bar sign-off |
-| Partition hold, every corner | at least 0 | +0.047 ns | same |
-| Top setup, timed with the partition's views (fill left out) | at least 0 | +1.132 ns | top's sign-off and release-bar runs |
-| Top hold | at least 0 | +0.062 ns | same |
-| Flat setup and hold, every mode, slow and fast | at least +0.60 and +0.05 ns | +0.654 and +0.060 ns, with the fill | `make check-flat` |
-| Flat offset of the partitions' registers from the top's, func | within 0.05 ns at the slow and the fast corner | -0.020 and -0.021 ns | same |
-| Flat spread of `clk` over its sinks, slow corner | at most 0.30 ns | 0.217 ns | same |
-| `aclk` against `clk`, slow and fast | within 0.05 ns | +0.022 and -0.034 ns | same |
-| Flat hold at every port, every mode, both corners | at least 0.05 ns | +0.063 ns (`s_axi_araddr`) | `make port-margins` |
+| Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.772 ns | partition's release-bar sign-off |
+| Partition hold, every corner | at least 0 | +0.126 ns | same |
+| Top setup, timed with the partition's views (fill left out) | at least 0 | +0.886 ns | top's sign-off run |
+| Top hold | at least 0 | +0.070 ns | same |
+| Flat setup and hold, every mode, slow and fast | at least +0.60 and +0.05 ns | +0.680 and +0.070 ns, with the fill | `make check-flat` |
+| Flat offset of the partitions' registers from the top's, func | within 0.05 ns at the slow and the fast corner | +0.034 and -0.019 ns | same |
+| Flat spread of `clk` over its sinks, slow corner | at most 0.30 ns | 0.279 ns | same |
+| `aclk` against `clk`, slow and fast | within 0.05 ns | +0.034 and -0.014 ns | same |
+| Flat hold at every port, every mode, both corners | at least 0.05 ns | +0.081 ns (`s_axi_wdata`) | `make port-margins` |
 | Results per turn | at least 256 | 256 | bench `workload` |
-| Flag latency, uncontended | at most 40 cycles | 33 cycles | bench `latency` |
+| Flag latency, uncontended | at most 40 cycles | 32 cycles | bench `latency` |
 | Idle standard-cell power | at most 15% of full load, no SRAM selected | 10.2%, no SRAM selected; every driven net's activity from the testbench | `make power-ratio` |
-| Partial-load standard-cell power | at most 40% of full load | 21.4% | same |
-| Idle and partial load with the typical corner's delays, glitches included | at most 15% and 40% | 8.1% and 19.1% (full load 153.08 mW against 120.90 mW without delays), measured once | `make power-ratio-timed` |
-| Static drop, partition, full load | at most 0.6% | 0.11% | sign-off of the partition |
+| Partial-load standard-cell power | at most 40% of full load | 21.5% (full load 122.49 mW) | same |
+| Idle and partial load with the typical corner's delays, glitches included | at most 15% and 40% | 8.1% and 19.1%, measured once on the layouts of release 1.4 and not on these | `make power-ratio-timed` |
+| Static drop, partition, full load | at most 0.6% | 0.07% | sign-off of the partition |
 | Static drop, top, full load | at most 1.0% | 0.81% | sign-off of the top |
-| Static drop at 1.25 times full load, both levels | at most 2% | 1.141% (VDD), 1.252% (VSS) | `make ir-maps` |
-| Current density of the supply grid at 1.25 times full load, worst wire piece or via cut, as a share of the kit's limit | at most 1.0 | partition 0.148 (Metal1), top 0.402 (TopMetal2 at a west tap) | `make check-em` |
-| Average current of each signal net at its narrowest wire and fewest-cut via, as a share of the kit's limit | at most 1.0 | partition 0.145, top 0.322 (clock nets at one Via4 cut) | same |
-| Tap current at 1.25 times full load | none; the chip's grid must carry it | at most 41.11 mA (west tap beside `u_plane2`), 168.0 mA a rail | same |
-| Global density, partition, lowest layer | Activ 35%, metals 35%, TopMetal 25% | Activ 37.81%, Metal2 35.82%, TopMetal2 25.14% | partition's sign-off DRC |
-| Global density, top over its outline, lowest layer | same | Activ 36.93%, Metal2 35.51%, TopMetal1 38.59% | top's sign-off DRC |
-| Density in any 800 um window, top | at least 25% | open: 61 windows over the notch, lowest within the outline 29.25% (Metal2) | top's DRC, `make check-density-windows` |
+| Static drop at 1.25 times full load, both levels | at most 2% | 1.160% (VDD), 1.203% (VSS) | `make ir-maps` |
+| Current density of the supply grid at 1.25 times full load, worst wire piece or via cut, as a share of the kit's limit | at most 1.0 | partition 0.138 (Metal1), top 0.404 (TopMetal2 at a west tap) | `make check-em` |
+| Average current of each signal net at its narrowest wire and fewest-cut via, as a share of the kit's limit | at most 1.0 | partition 0.144, top 0.246 | same |
+| Tap current at 1.25 times full load | none; the chip's grid must carry it | at most 41.10 mA (west tap beside `u_plane2`), 169.7 mA a rail | same |
+| Global density, partition, lowest layer | Activ 35%, metals 35%, TopMetal 25% | Activ 37.75%, Metal2 35.53%, TopMetal2 25.13% | partition's sign-off DRC |
+| Global density, top over its outline, lowest layer | same | Activ 36.86%, Metal2 35.23%, TopMetal1 37.49% | top's sign-off DRC |
+| Density in any 800 um window, top | at least 25% | open: 61 windows over the notch, lowest within the outline 28.93% (Metal2) | top's DRC, `make check-density-windows` |
 | Memory BIST of 18 SRAMs on the final netlist | passes | 18 of 18 pass | `make netlist-sim` |
 | Control outputs known after reset, four states | none unknown | none, on RTL and netlist | same |
-| Scan shift through every chain | no mismatch | 0 mismatches, 4 chains of 1051 and 8 of 2760 or 2761 | `make check-scan` |
-| Timing simulation of the flat netlist with SDF, slow and fast corners: every bench run, the reset check, scan shift and capture | passes, no timing check violated | every bench run, the reset check and shift pass at both corners with every SDF entry applied and no check violated; capture passes against the verdict's reference from commit 918bd6b (slow on the release commit), and fails against the plain run without delays on memory accesses that operation never makes (listed) | `make timing-sim`, subset in `make signoff` |
-| Every cell drives a load | none that drives nothing | open: 5 inverters in the partition | `make check-cell-loads` |
+| Scan shift through every chain | no mismatch | 0 mismatches, 4 chains of 1052 or 1053 and 8 of 2763 to 2765 | `make check-scan` |
+| Timing simulation of the flat netlist with SDF, slow and fast corners: every bench run, the reset check, scan shift and capture | passes, no timing check violated | on these layouts every bench run, the reset check (all resets together and each alone) and shift pass at both corners with every SDF entry applied and no check violated, the subset in the release run after commit 92886a2; capture was not run on them (on release 1.4's it passed against the verdict's reference and fails against the plain run without delays on memory accesses that operation never makes, listed) | `make timing-sim`, subset in `make signoff` |
+| Every cell drives a load | none that drives nothing | open: 1 inverter in the partition | `make check-cell-loads` |
 | DRC and LVS | no marker | LVS clean at both levels; DRC clean but for the listed windows, the top's extra rules in a run of their own | sign-off runs, `make signoff-top-extra` |
-| Antennas with diffusions joined per metal, top | no marker | 0 markers | `make check-antenna` |
-| Die area, partition (outline goal) | at most 1,690,000 um2 | 1,658,862 um2 | sign-off goals |
-| Die area, top (outline goal) | at most 11,700,000 um2 | 11,473,497 um2 | sign-off goals |
-| Top's cell area | | 537,282 um2 | top's sign-off |
+| Antennas with diffusions joined per metal, top | no marker | 0 markers on the GDS of release 1.4; not run on these layouts | `make check-antenna` |
+| Die area, partition (outline goal) | at most 1,690,000 um2 | 1,659,301 um2 | sign-off goals |
+| Die area, top (outline goal) | at most 11,700,000 um2 | 11,474,913 um2 | sign-off goals |
+| Top's cell area | | 545,312 um2 | top's sign-off |
 | Starting utilization, partition | 53% | 53.1% | floorplan check |
 | Channels between partitions | under 40 um | 36 and 39.36 um | floorplan check |
 | Sample pins | on the notch's edges | all 72 touch the notch | floorplan and notch checks |
-| Cells, partition | 17,000 estimated by the specification; 23,500 planned | 21,826 logic cells | sign-off size check, the plan (Sizing parameter) |
-| Cells, top without partitions | 13,000 estimated by the specification; 20,600 planned | 20,281 logic cells | same |
-| Coverage, lines and branches | at least 90% | top 98.5% and 96.4%, partition 97.8% and 95.7% | sign-off coverage check |
-| Mutants caught | 26 of 30 and 14 of 20 | top 28 and 19, partition 28 and 19 | sign-off mutants check |
+| Cells, partition | 17,000 estimated by the specification; 23,500 planned | 21,848 logic cells | sign-off size check, the plan (Sizing parameter) |
+| Cells, top without partitions | 13,000 estimated by the specification; 20,600 planned | 20,293 logic cells | same |
+| Coverage, lines and branches | at least 90% | top 98.5% and 96.6%, partition 97.9% and 96.6% (96.2% by the design's own bench alone) | sign-off coverage check |
+| Mutants caught, by the design's own bench alone | 26 of 30 and 14 of 20 | top 27 and 18, partition 27 and 19 | sign-off mutants check |
 
 The sign-off size check applies 1.5 times the locked figures of 34,000 and 26,000 cells, twice the specification's estimates.
-The RTL is frozen at commit 5d6d23e, and a later change needs a reason from a report, a review or a failing test, recorded in `runs/`.
+The RTL is frozen at commit 5d6d23e, and a later change needs a reason from a report, a review or a failing test, recorded in `runs/`; commit dd20fd6 mends the five defects of run record RTL defects found in verification.
 
 Building
 --------
@@ -110,12 +113,13 @@ The project also needs the sign-off command `signoff` (1.6d), the IHP SG13G2 kit
     make route-plane gds-plane views-plane
     make place-top            # the top, with the partition as a placed block
     make bench-verilator-all  # every testbench run
+    make bench-extra          # the case benches of the partition, the top and the BIST status crossing
     make signoff              # both levels rebuilt to GDS, both sign-off runs, the top's extra-rule DRC and the project's own checks
-    make release              # make signoff with both levels also at the release bars, the gate, then the hand-off (1.4 to 2 hours at 8 threads)
+    make release              # make signoff with both levels also at the release bars, the gate, then the hand-off (about 3 hours at 8 threads)
     make timing-sim           # the whole timing simulation, of which make signoff runs a subset (about 50 minutes at 8 threads)
 
-The project's own checks run in `make signoff` and one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps`, `check-notch`, `check-cell-loads`, `check-density-windows` and `check-em`, the last two on the sign-off runs, and beside the partition's sign-off run `timing-sim-release`, a named subset of `make timing-sim`.
-Each has a failing case that must fail, named after it with `-bad` (`check-em-bad` scales every current eight times, `timing-sim-bad` runs a short clock, an SDF without one partition and broken capture unloads), and `check-em-cases`, `check-cell-loads-bad`, `pin-table-bad`, `tap-table-bad`, `handoff-bad` and `release-gate-bad` fail on written inputs that need no layout.
+The project's own checks run in `make signoff` and one by one: `check-floorplan`, `check-clock-tree-plane`, `check-flat`, `hold-paths`, `port-margins`, `check-scan`, `netlist-sim`, `power-ratio`, `ir-maps`, `check-notch`, `check-cell-loads`, `bench-extra`, `check-density-windows` and `check-em`, the last two on the sign-off runs, and beside the partition's sign-off run `timing-sim-release`, a named subset of `make timing-sim`.
+Each has a failing case that must fail, named after it with `-bad` (`check-em-bad` scales every current eight times, `timing-sim-bad` runs a short clock, an SDF without one partition and broken capture unloads), `bench-extra-bad` runs each case bench on the RTL with its own fix reverted, and `check-em-cases`, `check-cell-loads-bad`, `pin-table-bad`, `tap-table-bad`, `handoff-bad` and `release-gate-bad` fail on written inputs that need no layout.
 `make check-antenna` runs a stricter copy of the kit's antenna deck on the top's GDS (23 to 37 minutes), and `make signoff-top-extra` the deck's extra rules on it (about an hour), beside the top's sign-off run in `make signoff`.
 `make pin-table tap-table` rebuild the integration notes' tables, and `make fill-extraction` measures how the flow's extraction takes the fill.
 
@@ -129,7 +133,7 @@ The test command is
 
     bash .ci/run
 
-which runs the testbench, coverage and mutants at both levels (`signoff run ... --only lock,design,bench,mutants,coverage`), the partition's flow through global placement with its constraint gate, the equivalence of the placed partition with its RTL, the early sign-off run of both levels, the floorplan check with its failing case, and the failing cases that need no layout.
+which runs the testbench, coverage and mutants at both levels (`signoff run ... --only lock,design,bench,mutants,coverage`), the case benches and their failing cases, the partition's flow through global placement with its constraint gate, the equivalence of the placed partition with its RTL, the early sign-off run of both levels, the floorplan check with its failing case, and the failing cases that need no layout.
 It ends with a line `N passed, N failed`.
 
 Documents
