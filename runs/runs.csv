@@ -71,5 +71,5 @@ mended_rtl_routed_margin,btt_plane,ECO stage repairing setup to 0.7 ns on the ex
 mended_rtl_aclk_chain_flat,btt_top,flat timing and flat clock-tree limits with sg13g2_buf_8 in the aclk chain (PASS),0.660,0,0.067,flat timing,0,not run,not recorded,Layouts of the mended RTL
 mended_rtl_port_buffers_flat,btt_top,flat timing and flat clock-tree limits with the port buffers kept (PASS),0.680,0,0.070,flat timing,0,not run,not recorded,Layouts of the mended RTL
 signoff_f75c9a6,btt_plane,sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS) in make release from an empty build,0.772,0,0.126,sign-off,0,0,not recorded,Sign-off of the mended RTL
-signoff_f75c9a6,btt_top,sign-off SIGNOFF OPEN on the listed density windows over the notch alone; own checks PASS but check-cell-loads (listed) and the timing-simulation subset (PASS after commit 92886a2),0.886,0,0.070,sign-off,0,61 density window markers (listed in signoff/pending),545312,Sign-off of the mended RTL
+signoff_f75c9a6,btt_top,sign-off SIGNOFF OPEN on the listed density windows over the notch alone; own checks PASS but check-cell-loads (listed) and the timing-simulation subset (PASS after commit 92886a2); release bars after the record FAIL on the listed windows alone; gate PASS with both steps repeated,0.886,0,0.070,sign-off,0,61 density window markers (listed in signoff/pending),545312,Sign-off of the mended RTL
 signoff_f75c9a6_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.680,0,0.070,flat timing,0,not run,not recorded,Sign-off of the mended RTL

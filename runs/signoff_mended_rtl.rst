@@ -36,8 +36,18 @@ The gate read the sign-off reports and the step summary and failed on both.
 After the run, on the same build folder:
 
 - ``make timing-sim-release`` ran again from a clone of commit 92886a2, from 03:54 to 04:23 UTC (1,724 s): the 16 runs of the testbench, the reset check with every reset together and scan shift pass at both corners, every SDF entry applied, no timing check violated.
-- ``make signoff-top-bars`` ran again in the clone of commit f75c9a6, after the top's sign-off run had renewed its record, from 04:21 UTC on 10 cores: every check up to LVS and the mutants passed (``runs/signoff_f75c9a6.txt``), and its DRC, which took 4,244 s in the run, had not ended when this record was written, so neither its record check nor its verdict is known.
-- The gate and the hand-off were not run again, so these layouts have no hand-off yet.
+- ``make signoff-top-bars`` ran again in the clone of commit f75c9a6, after the top's sign-off run had renewed its record, from 04:21 to 05:24 UTC on 10 cores: ``SIGNOFF FAIL btt_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults``, with the record check at 19 of 19 and only the six listed window rules failed, as at release 1.4.
+- The gate then read the three sign-off reports and a copy of the step summary with those two steps' results in place of the first ones (``build/signoff_summary_rerun.txt``), and ``make handoff`` built both hand-offs:
+
+  .. code-block:: text
+
+     partition at the release bars: SIGNOFF PASS, failed: none
+     top sign-off: SIGNOFF OPEN, failed: drc:rule/AFil.g2, drc:rule/M1Fil.h, drc:rule/M2Fil.h, drc:rule/M3Fil.h, drc:rule/M4Fil.h, drc:rule/M5Fil.h
+     top at the release bars: SIGNOFF FAIL, failed: drc:rule/AFil.g2, drc:rule/M1Fil.h, drc:rule/M2Fil.h, drc:rule/M3Fil.h, drc:rule/M4Fil.h, drc:rule/M5Fil.h
+     open: step check-cell-loads failed, a listed miss
+     release gate passes
+     build/handoff/btt_plane/manifest.txt: btt_plane signed off, 30 files
+     build/handoff/btt_top/manifest.txt: btt_top NOT signed off: built from an open sign-off run, open items drc:rule/AFil.g2, ...
 
 Results
 -------
@@ -61,8 +71,8 @@ Results
      - PASS (make step), SIGNOFF OPEN
      - setup +0.886 ns, hold +0.070 ns; drop 0.81%; lines 98.5%, branches 96.6%; mutants 27 of 30 and 18 of 20 by the design's own bench
    * - ``signoff-top-bars``
-     - FAIL, see above
-     - the six listed rules and the record
+     - FAIL, judged by the gate
+     - beside the sign-off run the six listed rules and the record; repeated after the record, the six listed rules only
    * - ``signoff-top-extra``
      - PASS
      - no marker

@@ -15,12 +15,12 @@ One run of `make release THREADS=8` from an empty build folder on commit f75c9a6
 
     SIGNOFF PASS btt_plane: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF OPEN btt_top (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, faults, record
-    SIGNOFF FAIL btt_top (not signed off): 29 passed; failed: drc, record; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL btt_top (not signed off): 30 passed; failed: drc; not applicable: frozen, rebuilt, faults
 
 The lines are the partition at the release bars, the top's sign-off run and the top at the release bars.
-The top's release-bar run failed its record check as well as the listed windows, because the release ran it beside the top's sign-off run, which renews the record, so it compared the new layout with release 1.4's record; commit d294025 runs the two in sequence.
+In the run the top's release-bar run also failed its record check, because the release ran it beside the top's sign-off run, which renews the record, so it compared the new layout with release 1.4's record; commit d294025 runs the two in sequence, and the line above is that run repeated after the record, which fails only on the listed windows.
 The timing simulation's subset failed on one recovery check of the new `clk`-side TAP reset synchronizer's second stage, whose data is the reset value at that edge, and passed when run again on the same build after commit 92886a2 listed that pin with the synchronizers' inputs.
-The gate failed on those two steps, so the run built no hand-off, and the top's release-bar run repeated after the renewed record had passed every check before DRC when these records were written; its DRC, the gate and the hand-off are still to be run on these layouts.
+The gate failed on those two steps in the run; on the same build with both repeated it passes, and `make handoff` built both levels' hand-off (the partition's signed off, the top's not, with the six rules named as open items).
 The partition is signed off.
 The top is not: its DRC fails only on the density rules of the 800 um windows that straddle the notch (rule/AFil.g2 and rule/M1Fil.h to rule/M5Fil.h), which the kit's deck counts as empty there.
 No content of the block can meet them, since the worst window would reach at most 15.6% with its part inside the outline full (run record Fill of both levels).
@@ -61,7 +61,7 @@ The current-density rows hold currents to the kit's limits (its process specific
 |---|---|---|---|
 | Partition setup, slow corner, routed | slack at least 0 at 8.333 ns | +0.772 ns | partition's release-bar sign-off |
 | Partition hold, every corner | at least 0 | +0.126 ns | same |
-| Top setup, timed with the partition's views (fill left out) | at least 0 | +0.886 ns | top's sign-off run |
+| Top setup, timed with the partition's views (fill left out) | at least 0 | +0.886 ns | top's sign-off and release-bar runs |
 | Top hold | at least 0 | +0.070 ns | same |
 | Flat setup and hold, every mode, slow and fast | at least +0.60 and +0.05 ns | +0.680 and +0.070 ns, with the fill | `make check-flat` |
 | Flat offset of the partitions' registers from the top's, func | within 0.05 ns at the slow and the fast corner | +0.034 and -0.019 ns | same |
