@@ -78,6 +78,100 @@ foreach net_name {VDD VSS} {
 }
 puts "partition strap sets: $partition_strap_sets"
 
+# TopMetal2 straps across the partitions. A partition fills TopMetal2 only in the lanes of its
+# fill settings, rows a fixed pitch apart from its own edge, and its abstract after fill
+# blocks TopMetal2 over those rows. The straps take their phase from the lanes in every
+# placement: the middle of the widest range of phases in which each strap keeps the kit's
+# filler space (TM2Fil.c) to every lane. The partitions' position follows the band's height,
+# which follows the top's cell count, so the phase is found again at each run.
+set tech [[ord::get_db] getTech]
+set fill_layer [$tech findLayer TopMetal2]
+# the settings are JSON, read here through Python
+set fill_values [exec python3 -c {
+import json, sys
+settings = json.load(open(sys.argv[1]))
+lanes = settings.get("lanes", {}).get("TopMetal2", [])
+print(settings["edge_space"], " ".join(" ".join(str(value) for value in lane["free"]) for lane in lanes))
+} $partition_fill_settings]
+set fill_edge [expr {round([lindex $fill_values 0] * $dbu)}]
+set fill_lanes [lrange $fill_values 1 end]
+if {[llength $fill_lanes] == 0 || [llength $fill_lanes] % 3 != 0} {
+  error "no TopMetal2 lanes in $partition_fill_settings"
+}
+set fill_rows {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $partition_master} {
+    continue
+  }
+  set box [$inst getBBox]
+  set mirror_y [expr {[$inst getOrient] in {MX R180}}]
+  set height [$master getHeight]
+  foreach {pitch low high} $fill_lanes {
+    set pitch [expr {round($pitch * $dbu)}]
+    set low [expr {round($low * $dbu)}]
+    set high [expr {round($high * $dbu)}]
+    for {set y 0} {$y + $low < $height - $fill_edge} {incr y $pitch} {
+      set y1 [expr {max($fill_edge, $y + $low)}]
+      set y2 [expr {min($height - $fill_edge, $y + $high)}]
+      if {$y2 <= $y1} {
+        continue
+      }
+      if {$mirror_y} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      lappend fill_rows [list [$inst getName] [expr {[$box xMin] + $fill_edge}] [expr {[$box yMin] + $y1}] \
+        [expr {[$box xMax] - $fill_edge}] [expr {[$box yMin] + $y2}]]
+    }
+  }
+}
+if {[llength $fill_rows] == 0} {
+  error "no partition with TopMetal2 lanes"
+}
+# Straps of both nets alternate every half pitch, so a phase is taken modulo that step.
+set step [expr {round($strap2_pitch / 2 * $dbu)}]
+set keep [expr {round(($strap2_width / 2 + $partition_fill_space) * $dbu)}]
+set banned {}
+foreach row $fill_rows {
+  lassign $row inst x1 y1 x2 y2
+  set low [expr {$y1 - $keep}]
+  set length [expr {$y2 + $keep - $low}]
+  if {$length >= $step} {
+    error "a TopMetal2 fill lane of $inst leaves no phase for the straps"
+  }
+  set low [expr {(($low - [$core yMin]) % $step + $step) % $step}]
+  if {$low + $length > $step} {
+    lappend banned [list $low $step] [list 0 [expr {$low + $length - $step}]]
+  } else {
+    lappend banned [list $low [expr {$low + $length}]]
+  }
+}
+set banned [lsort -integer -index 0 $banned]
+set free {}
+set reach [lindex $banned 0 1]
+set first_low [lindex $banned 0 0]
+foreach range [lrange $banned 1 end] {
+  lassign $range low high
+  if {$low > $reach} {
+    lappend free [list $reach $low]
+  }
+  set reach [expr {max($reach, $high)}]
+}
+if {$first_low + $step > $reach} {
+  lappend free [list $reach [expr {$first_low + $step}]]
+}
+if {[llength $free] == 0} {
+  error "no phase of the TopMetal2 straps keeps $partition_fill_space um to the partitions' fill lanes"
+}
+set widest [lindex [lsort -command {apply {{a b} {
+  expr {([lindex $b 1] - [lindex $b 0]) - ([lindex $a 1] - [lindex $a 0])}}}} $free] 0]
+lassign $widest low high
+set grid [expr {2 * [$tech getManufacturingGrid]}]
+set middle [expr {($low + $high) / 2 / $grid * $grid}]
+set strap2_offset [expr {double($middle % $step) / $dbu}]
+puts [format "TopMetal2 strap phase %.3f um, in a range of %.3f um; at least %.3f um beyond the filler space to any lane" \
+  $strap2_offset [expr {double($high - $low) / $dbu}] [expr {double(min($middle - $low, $high - $middle)) / $dbu}]]
+
 # rails, TopMetal1 straps up and TopMetal2 straps across, with the ring on the west and north edges
 set ring_span [expr {2 * $ring_width + $ring_spacing}]
 set north_ring [expr {$die_height - $ring_inset - $ring_span}]
@@ -110,6 +204,33 @@ add_pdn_connect -grid memory -layers {Metal4 Metal5}
 add_pdn_connect -grid memory -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Every TopMetal2 wire of the grid, the ring too, keeps the filler space to each lane.
+set space [expr {round($partition_fill_space * $dbu)}]
+set closest ""
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [$wire getTechLayer] ne $fill_layer} {
+        continue
+      }
+      foreach row $fill_rows {
+        lassign $row inst x1 y1 x2 y2
+        set dx [expr {max(0, max($x1 - [$wire xMax], [$wire xMin] - $x2))}]
+        set dy [expr {max(0, max($y1 - [$wire yMax], [$wire yMin] - $y2))}]
+        set distance [expr {hypot($dx, $dy)}]
+        if {$closest eq "" || $distance < $closest} {
+          set closest $distance
+        }
+        if {$distance < $space} {
+          error [format "TopMetal2 of $net_name at y %.3f to %.3f is %.3f um from a fill lane of $inst" \
+            [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}] [expr {$distance / $dbu}]]
+        }
+      }
+    }
+  }
+}
+puts [format "TopMetal2 of the grid: at least %.3f um from the partitions' fill lanes" [expr {$closest / $dbu}]]
 
 # The top's own TopMetal1 over each partition strap, reaching past the partition's edges
 # to the top's straps in line with it.

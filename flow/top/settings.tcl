@@ -53,7 +53,10 @@ set rail_width 0.44
 set partition_strap_reach 20.0
 set strap2_width 4.0
 set strap2_pitch 60.0
-set strap2_offset 20.0
+# The kit's space from TopMetal2 to TopMetal2 filler (TM2Fil.c), which the straps keep to the
+# lanes of the partitions' fill settings; the straps' phase follows from both (pdn.tcl).
+set partition_fill_space 3.0
+set partition_fill_settings flow/plane/fill.json
 set ring_width 10.0
 set ring_spacing 6.0
 set ring_inset 4.0
