@@ -316,7 +316,7 @@ $(TOP)/1_synth.v: $(call stamp,$(TOP)/stamps/1_synth,$(TOP_RTL) $(TOP_SDC_FILES)
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(PLANE)/btt_plane.lef $(PLANE)/btt_plane_slow.lib $(call stamp,$(TOP)/stamps/2_floorplan,$(TOP_SDC_FILES) flow/top/floorplan.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/floorplan.tcl,2_floorplan)
 
-$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,$(TOP)/stamps/3_pdn,$(TOP_SDC_FILES) flow/top/pdn.tcl flow/top/supplies.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
+$(TOP)/3_pdn.odb: $(TOP)/2_floorplan.odb $(call stamp,$(TOP)/stamps/3_pdn,$(TOP_SDC_FILES) flow/top/pdn.tcl flow/top/supplies.tcl flow/top/settings.tcl flow/plane/fill.json $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
 	$(call layout_stage,$(TOP),$(TOP_SDC),flow/top/pdn.tcl,3_pdn)
 
 $(TOP)/4_scan.odb: $(TOP)/3_pdn.odb $(call stamp,$(TOP)/stamps/4_scan,$(TOP_SDC_FILES) flow/top/scan.tcl flow/common/scan_swap.tcl flow/top/settings.tcl $(COMMON_FLOW),$(TOOL_VERSIONS) $(PDK_ROOT) $(FLOW_HOME))
