@@ -212,7 +212,7 @@ signoff-top-extra: gds-top views-plane
 # they come last. Every step runs even when an earlier one fails, and the summary lists each.
 # The gate at the end passes a top that is open only on items of signoff/pending.
 SIGNOFF_CHECKS := check-floorplan check-clock-tree-plane check-flat hold-paths port-margins \
-  check-scan netlist-sim power-ratio ir-maps check-notch check-cell-loads bench-extra
+  check-scan netlist-sim power-ratio ir-maps check-notch check-cell-loads bench-extra check-fill-drc
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 TOP_STEPS ?= signoff-top
 SIDE_STEPS ?= signoff-top-extra
@@ -1180,6 +1180,30 @@ check-antenna-bad:
 	  > $(ANTENNA)/bad/metal2.log 2>&1 \
 	  && { cat $(ANTENNA)/bad/metal2.log; echo "the check passed a gate protected only from Metal2"; exit 1; } || true
 	diff <(grep -E '^(  Ant|FAIL)' $(ANTENNA)/bad/metal2.log) tests/cases/antenna_upper_diode.expected
+
+# The kit's filler tables on the top's whole GDS, the partitions' fill included, which the
+# top's sign-off DRC leaves unjudged across the levels (signoff/pending).
+FILL_DRC := $(BUILD)/fill_drc
+FILL_DRC_THREADS ?= 4
+
+.PHONY: check-fill-drc check-fill-drc-bad
+
+check-fill-drc: gds-top
+	python3 scripts/fill_drc.py $(TOP)/6_final.gds btt_top $(FILL_DRC)/btt_top $(FILL_DRC_THREADS)
+
+# A TopMetal2 strap 2.86 um from a block's TopMetal2 fill must fail on TM2Fil.c, and the same
+# at 3 um must pass.
+check-fill-drc-bad:
+	mkdir -p $(FILL_DRC)/bad
+	for space in 2.86 3.0; do \
+	  klayout -b -r tests/cases/fill_space_case.py -rd gds_out=$(FILL_DRC)/bad/space_$$space.gds \
+	    -rd space=$$space || exit 1; \
+	done
+	python3 scripts/fill_drc.py $(FILL_DRC)/bad/space_3.0.gds fill_case $(FILL_DRC)/bad/space_3.0
+	python3 scripts/fill_drc.py $(FILL_DRC)/bad/space_2.86.gds fill_case $(FILL_DRC)/bad/space_2.86 2 \
+	  > $(FILL_DRC)/bad/space_2.86.log 2>&1 \
+	  && { cat $(FILL_DRC)/bad/space_2.86.log; echo "the check passed a strap 2.86 um from fill"; exit 1; } || true
+	diff <(grep -E '^(  [A-Z]|FAIL)' $(FILL_DRC)/bad/space_2.86.log) tests/cases/fill_space_case.expected
 
 .PHONY: pin-table pin-table-bad tap-table tap-table-bad
 
