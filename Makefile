@@ -1182,7 +1182,8 @@ check-antenna-bad:
 	diff <(grep -E '^(  Ant|FAIL)' $(ANTENNA)/bad/metal2.log) tests/cases/antenna_upper_diode.expected
 
 # The kit's filler tables on the top's whole GDS, the partitions' fill included, which the
-# top's sign-off DRC leaves unjudged across the levels (signoff/pending).
+# top's sign-off DRC leaves unjudged across the levels: it checks the top without the
+# partitions' shapes.
 FILL_DRC := $(BUILD)/fill_drc
 FILL_DRC_THREADS ?= 4
 

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """The kit's filler tables on the whole GDS of a level, its placed partitions' fill included.
 
-The top's sign-off DRC passes the fill rules between the top's own metal and a placed
-partition's fill where the kit's runner finds markers (signoff/pending). This check runs the
+The top's sign-off DRC checks a copy of the top's layout without its partitions' shapes, so
+it does not judge the fill rules between the top's own metal and a placed partition's fill
+(README, Sign-off). This check runs the
 kit's runner, unchanged, with only the tables of the fill rules (Activ, GatPoly, Metal1 to
 Metal5, TopMetal1 and TopMetal2 filler) on the GDS as it is, and fails on any marker, on a
 table whose rules its logs don't show, and on a run that ends in an error.
