@@ -39,10 +39,14 @@ timing_sim_plusargs = $(call bench_json," ".join(a for a in d["bench"]["plusargs
 # events, and those of the mask pins on other signals than the memory models do, so that none of
 # them would apply. The memories' read delays from their BIST clocks, which the Liberty lacks and
 # the models set to 1 ns, take the values from the functional clock on the same net. The data
-# checks of the synchronizers' first stages are zeroed.
+# checks of the synchronizers' first stages are zeroed. The nets of the tie cells and the
+# buffers fed from them alone take no delay: they never switch, but from the simulation's
+# unknown start they would settle only after the first clock edges (up to 6.7 ns through the
+# reset pins' buffer trees of the top at the slow corner), where the recovery checks of those
+# pins would see a release. Every timing check stays on.
 TIMING_SIM_SDF_OPTIONS = --top-celltype btt_top_timed --strip-check-conditions \
   --copy-path 'RM_IHPSG13_*:A_CLK:A_BIST_CLK' --copy-path 'RM_IHPSG13_*:B_CLK:B_BIST_CLK' \
-  --quiet-checks $(TIMING_SIM)/synchronizers.tsv
+  --quiet-checks $(TIMING_SIM)/synchronizers.tsv --settle-constants
 
 # one run of the bench on the timed netlist
 # arguments: corner folder, SDF, SDF side, plusargs, run folder
@@ -234,3 +238,18 @@ timing-sim-bad-harness: $(TIMING_SIM_BAD)/harness/run/row.tsv
 	grep '^HARNESS' $(<D)/sim.log | head -8
 	! grep -qx 'HARNESS PASS' $(<D)/sim.log || { echo "the harness passed the slow corner's port timing at the fast corner"; exit 1; }
 	grep -qx 'HARNESS FAIL a reference register saw no edge near the one counted from' $(<D)/sim.log
+
+# The constant trees of the SDF copy on a written case: a tie cell through two buffers to a
+# register's reset pin and a gate's input, beside a buffer fed from a register. The expected
+# difference (tests/cases/constant_tree.expected) zeroes the four net arcs and two buffers of
+# the tree, and nothing of the register's buffer, the gate or the check. The same case without
+# its tie cell must fail.
+.PHONY: timing-sim-sdf-cases
+timing-sim-sdf-cases:
+	mkdir -p $(TIMING_SIM_BAD)/constants
+	python3 tools/timing_sim_sdf.py tests/cases/constant_tree.sdf $(TIMING_SIM_BAD)/constants/settled.sdf --settle-constants \
+	  | grep -x '.*; constant buffers zeroed: 2; constant net arcs zeroed: 4; constant tree ends: B 1, RESET_B 1'
+	{ diff tests/cases/constant_tree.sdf $(TIMING_SIM_BAD)/constants/settled.sdf || true; } | diff - tests/cases/constant_tree.expected
+	grep -v 'L_HI' tests/cases/constant_tree.sdf > $(TIMING_SIM_BAD)/constants/untied.sdf
+	! python3 tools/timing_sim_sdf.py $(TIMING_SIM_BAD)/constants/untied.sdf $(TIMING_SIM_BAD)/constants/untied_out.sdf \
+	  --settle-constants || { echo "the SDF copy found a constant tree without a tie cell"; exit 1; }

@@ -153,6 +153,63 @@ def read_quiet(path):
     return quiet
 
 
+CONSTANT_SOURCES = ("L_HI", "L_LO")
+BUFFER_TYPES = "sg13g2_buf_*"
+
+
+def pin_parts(name):
+    """Instance and pin name of a pin's plain() name."""
+    if "/" not in name:
+        return "", name
+    return tuple(name.rsplit("/", 1))
+
+
+def constant_trees(path):
+    """The tie cells' outputs and every buffer fed from them alone, traced through INTERCONNECT.
+
+    Returns the constant source pins (plain names), the buffer instances on them, and the
+    count of the trees' end pins by pin name."""
+    celltypes = {}
+    loads = {}
+    with open(path) as stream:
+        celltype = None
+        for line in stream:
+            stripped = line.strip()
+            if stripped.startswith("(CELLTYPE "):
+                celltype = stripped[len('(CELLTYPE "'):-2]
+            elif stripped.startswith("(INSTANCE") and celltype is not None:
+                match = re.match(r"^\(INSTANCE\s*([^()]*?)\s*\)", stripped)
+                celltypes[plain(match.group(1))] = celltype
+                celltype = None
+            elif stripped.startswith("(INTERCONNECT "):
+                fields = stripped.split()
+                loads.setdefault(plain(fields[1]), []).append(fields[2])
+    sources = [pin for pin in loads if pin_parts(pin)[1] in CONSTANT_SOURCES
+               and pin_parts(pin)[0] not in celltypes]
+    constant = set()
+    buffers = set()
+    ends = {}
+    queue = list(sources)
+    while queue:
+        pin = queue.pop()
+        if pin in constant:
+            continue
+        constant.add(pin)
+        for load in loads.get(pin, []):
+            instance, name = pin_parts(plain(load))
+            if fnmatch.fnmatch(celltypes.get(instance, ""), BUFFER_TYPES) and name == "A":
+                buffers.add(instance)
+                queue.append(f"{instance}/X" if instance else "X")
+            else:
+                bus = re.sub(r"\[\d+\]$", "", name)
+                ends[bus] = ends.get(bus, 0) + 1
+    return constant, buffers, ends
+
+
+def zero_values(text):
+    return VALUE.sub("(0::0)", text)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf_in")
@@ -166,6 +223,8 @@ def main():
                         help="zero the data checks of the listed instance pins (tab-separated: instance, cell, pin, ...)")
     parser.add_argument("--drop-instance", action="append", default=[], metavar="NAME",
                         help="leave out every entry of this instance and below it")
+    parser.add_argument("--settle-constants", action="store_true",
+                        help="zero the delays of the tie cells' nets and of the buffers fed from them alone")
     parser.add_argument("--timer", action="store_true", help="write the divider as '/' for the timer")
     parser.add_argument("--summary", help="file for the counts of what was changed")
     args = parser.parse_args()
@@ -179,9 +238,12 @@ def main():
     quiet = read_quiet(args.quiet_checks) if args.quiet_checks else {}
     quiet_found = {name: set() for name in quiet}
     dropped = [plain(name) for name in args.drop_instance]
+    constant, constant_buffers, constant_ends = constant_trees(args.sdf_in) if args.settle_constants else (set(), set(), {})
 
     counts = {"cells": 0, "cells dropped": 0, "interconnects dropped": 0, "check conditions removed": 0,
               "paths copied": 0, "checks zeroed": 0, "top cells renamed": 0}
+    if args.settle_constants:
+        counts.update({"constant buffers zeroed": 0, "constant net arcs zeroed": 0})
     divider_seen = False
 
     def under_dropped(name):
@@ -230,6 +292,10 @@ def main():
                     if dropped and (under_dropped(fields[1]) or under_dropped(fields[2])):
                         counts["interconnects dropped"] += 1
                         continue
+                    if plain(fields[1]) in constant:
+                        indent = line[:len(line) - len(line.lstrip())]
+                        line = f"{indent}(INTERCONNECT {fields[1]} {fields[2]} {zero_values(' '.join(fields[3:]))}\n"
+                        counts["constant net arcs zeroed"] += 1
                     if args.timer:
                         indent = line[:len(line) - len(line.lstrip())]
                         line = f"{indent}(INTERCONNECT {to_slash(fields[1])} {to_slash(fields[2])} {' '.join(fields[3:])}\n"
@@ -258,6 +324,13 @@ def main():
                         counts["checks zeroed"] += 1
                     line = f"{indent}({check} {' '.join(terms)})\n"
 
+                if name in constant_buffers:
+                    match = PATH_LINE.match(line)
+                    if match:
+                        indent, start, end, values = match.groups()
+                        line = f"{indent}(IOPATH {start} {end} {zero_values(values)})\n"
+                        counts["constant buffers zeroed"] += 1
+
                 lines.append(line)
                 match = PATH_LINE.match(line)
                 if match and copy_rules:
@@ -271,12 +344,17 @@ def main():
 
     missing = [f"{name} {pin}" for name, pins in quiet.items() for pin in pins - quiet_found[name]]
     summary = [f"{key}: {value}" for key, value in counts.items()]
+    if args.settle_constants:
+        summary.append("constant tree ends: " + ", ".join(f"{pin} {count}" for pin, count in sorted(constant_ends.items())))
     if args.summary:
         with open(args.summary, "w") as stream:
             stream.write("\n".join(summary) + "\n")
     print("; ".join(summary))
     if dropped and counts["cells dropped"] == 0:
         print("error: no CELL under " + ", ".join(args.drop_instance), file=sys.stderr)
+        return 1
+    if args.settle_constants and (not constant_buffers or counts["constant buffers zeroed"] < len(constant_buffers)):
+        print("error: no constant tree, or a buffer of one without an IOPATH", file=sys.stderr)
         return 1
     if missing:
         print("error: no data check in the SDF for " + ", ".join(missing), file=sys.stderr)
