@@ -73,9 +73,11 @@ module btt_top (
   // so that this register is clocked at the bench's edge. Both lead by less than half a clk
   // period, so each port edge is a delay of the bench's clk edge before it.
   // The first edge goes in at the bench's own time, and the lead grows by a quarter of the
-  // arrival on each clk edge after it. The constant nets (the reset pins' tie trees, scan_en,
-  // test_mode) settle from time 0 through their buffers for up to 5.5 ns at the slow corner, and
-  // a first edge ahead would meet them at the shorter periods. The first cycles, in reset, are
+  // arrival on each clk edge after it. The tie cells' nets and the buffers fed from them alone
+  // take no delay in the simulator's copy of the SDF, so they hold their values from time 0. The
+  // nets of the constant ports (scan_en, test_mode) settle from time 0 through their buffers,
+  // test_mode's for up to 3.6 ns at the slow corner by the SDF of the current layouts, and a
+  // first edge ahead would meet them at the shorter periods. The first cycles, in reset, are
   // short by half the arrival each, and no clock phase by more than a quarter of it.
   localparam int RAMP = 4;
 
