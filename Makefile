@@ -1206,6 +1206,35 @@ check-fill-drc-bad:
 	  && { cat $(FILL_DRC)/bad/space_2.86.log; echo "the check passed a strap 2.86 um from fill"; exit 1; } || true
 	diff <(grep -E '^(  [A-Z]|FAIL)' $(FILL_DRC)/bad/space_2.86.log) tests/cases/fill_space_case.expected
 
+# The kit's main and extra rules on 100 um windows of the top's GDS where the top's shapes
+# meet the partitions' shapes, with the partitions' own shapes in them: each partition's
+# corners and edge middles, each supply tap, and the points of KIT_DRC_POINTS. The points
+# given are where the kit's TM2Fil.c once failed between the top's straps and the fill.
+KIT_DRC := $(BUILD)/kit_drc_windows
+KIT_DRC_THREADS ?= 4
+KIT_DRC_POINTS := 48.920,2153.430 1244.920,2753.430 2490.920,2453.430
+
+.PHONY: kit-drc-windows kit-drc-windows-bad
+
+kit-drc-windows: gds-top
+	python3 scripts/kit_drc_windows.py $(TOP)/6_final.gds btt_top btt_plane $(KIT_DRC)/btt_top $(KIT_DRC_THREADS) \
+	  $(KIT_DRC_POINTS)
+
+# The case of check-fill-drc-bad: with the strap 2.86 um from the block's fill the windows must
+# fail on TM2Fil.c alone, and at 3 um pass.
+kit-drc-windows-bad:
+	mkdir -p $(KIT_DRC)/bad
+	for space in 2.86 3.0; do \
+	  klayout -b -r tests/cases/fill_space_case.py -rd gds_out=$(KIT_DRC)/bad/space_$$space.gds \
+	    -rd space=$$space || exit 1; \
+	done
+	python3 scripts/kit_drc_windows.py $(KIT_DRC)/bad/space_3.0.gds fill_case fill_block $(KIT_DRC)/bad/space_3.0 2
+	python3 scripts/kit_drc_windows.py $(KIT_DRC)/bad/space_2.86.gds fill_case fill_block $(KIT_DRC)/bad/space_2.86 2 \
+	  > $(KIT_DRC)/bad/space_2.86.log 2>&1 \
+	  && { cat $(KIT_DRC)/bad/space_2.86.log; echo "the windows passed a strap 2.86 um from fill"; exit 1; } || true
+	diff <(grep -E '^(markers|  [A-Za-z]|FAIL)' $(KIT_DRC)/bad/space_2.86.log | sed -E 's/, first at .*//') \
+	  tests/cases/kit_drc_windows_case.expected
+
 .PHONY: pin-table pin-table-bad tap-table tap-table-bad
 
 # the top's pins and supply taps for the integration notes
