@@ -112,6 +112,19 @@ if not reports:
     reports = [name for name in os.listdir(out_dir) if name.endswith(".lyrdb")]
 if not reports:
     fail("the runner left no report")
+# every rule of the extra deck must stand in the reports, markers or not
+extra_deck = os.path.join(runner_dir, "rule_decks", "sg13g2_maximal.drc")
+extra_rules = set(re.findall(r'output\("([^"]+)"', open(extra_deck).read()))
+reported = set()
+for report in reports:
+    for category in ElementTree.parse(os.path.join(out_dir, report)).getroot().iter("category"):
+        name = category.findtext("name")
+        if name:
+            reported.add(name.strip("'"))
+missing = sorted(extra_rules - reported)
+if not extra_rules or missing:
+    fail(f"{len(missing)} of the extra deck's {len(extra_rules)} rules are not in the reports, such as {missing[:3]}")
+print(f"rules of the extra deck in the reports: {len(extra_rules)}")
 
 number = re.compile(r"-?\d+(?:\.\d+)?")
 inside = {}
