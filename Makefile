@@ -470,6 +470,15 @@ runs/pictures/btt_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=600 $(PICTURE) > $(TOP)/logs/picture_routed.log 2>&1
 
+# TopMetal2 straps over the fill of u_plane0 and of the top at the first place where TM2Fil.c once
+# failed, 60 um square
+runs/pictures/btt_top_tm2_fill.png: $(TOP)/6_final.gds scripts/tm2_fill_picture.py
+	mkdir -p runs/pictures
+	QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/tm2_fill_picture.py -rd gds=$(TOP)/6_final.gds \
+	  -rd x=48.92 -rd y=2153.43 -rd out=$@ > $(TOP)/logs/picture_tm2_fill.log 2>&1 \
+	  || { tail -5 $(TOP)/logs/picture_tm2_fill.log; false; }
+	grep '^window' $(TOP)/logs/picture_tm2_fill.log
+
 # Metal2 and Metal3 with their fill where a partition's edge meets the top's logic
 runs/pictures/btt_top_fill_edge.png: $(TOP)/6_final.gds scripts/fill_picture.py
 	mkdir -p runs/pictures
