@@ -470,7 +470,7 @@ runs/pictures/btt_top_routed.png: $(TOP)/6_final.def flow/common/picture.tcl
 	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=600 $(PICTURE) > $(TOP)/logs/picture_routed.log 2>&1
 
-# TopMetal2 straps over the fill of u_plane0 and of the top at the first place where TM2Fil.c once
+# TopMetal2 straps over the fill of u_plane1 and of the top at the first place where TM2Fil.c once
 # failed, 60 um square
 runs/pictures/btt_top_tm2_fill.png: $(TOP)/6_final.gds scripts/tm2_fill_picture.py
 	mkdir -p runs/pictures

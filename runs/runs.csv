@@ -73,3 +73,6 @@ mended_rtl_port_buffers_flat,btt_top,flat timing and flat clock-tree limits with
 signoff_f75c9a6,btt_plane,sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS) in make release from an empty build,0.772,0,0.126,sign-off,0,0,not recorded,Sign-off of the mended RTL
 signoff_f75c9a6,btt_top,sign-off SIGNOFF OPEN on the listed density windows over the notch alone; own checks PASS but check-cell-loads (listed) and the timing-simulation subset (PASS after commit 92886a2); release bars after the record FAIL on the listed windows alone; gate PASS with both steps repeated,0.886,0,0.070,sign-off,0,61 density window markers (listed in signoff/pending),545312,Sign-off of the mended RTL
 signoff_f75c9a6_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.680,0,0.070,flat timing,0,not run,not recorded,Sign-off of the mended RTL
+signoff_2a2017b,btt_plane,sign-off (SIGNOFF PASS) and release bars (SIGNOFF PASS) in make release from an empty build; lock not beside the clone (N/A) and PASS when run alone,0.772,0,0.126,sign-off,0,0,not recorded,Fill rules across the levels
+signoff_2a2017b,btt_top,sign-off SIGNOFF OPEN on the listed density windows over the notch alone; own checks PASS but check-cell-loads (listed); release bars FAIL on the listed windows alone; gate PASS,0.948,0,0.072,sign-off,1 gcell edge short of free tracks after global route; detailed route 0 violations,61 density window markers (listed in signoff/pending); 0 filler-table markers on the whole GDS,542181,Fill rules across the levels
+signoff_2a2017b_flat,btt_top,flat timing and flat clock-tree limits with the fill (PASS),0.680,0,0.073,flat timing,not applicable,not run,not recorded,Fill rules across the levels

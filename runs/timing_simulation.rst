@@ -38,6 +38,7 @@ The model's own condition still decides when a check acts.
 It gives the memories' read delay from their test clocks (``A_BIST_CLK`` and ``B_BIST_CLK`` to ``DOUT``), which the Liberty and so the file lack, the value of the functional clock's arc (1,120 paths).
 The model would otherwise take 1.0 ns for them, and since both clock pins of a memory lie on one net, the pin reached last decides the read delay: a first probe gave read data 4 ns early.
 It zeroes the data checks of the synchronizers' first stages (below), and renames the top cell for the harness.
+From commit c914f40 on, after the runs of this record, the copy also gives the tie cells' nets and the buffers fed from them alone no delay, so the reset pins tied high through buffer trees hold their value from time 0 (run record Fill rules across the levels).
 
 What was annotated
 ------------------
@@ -160,7 +161,7 @@ The arrivals and every port's minimum and maximum delay come from the constraint
 
 The valid and ready outputs and ``tdo`` must always be known, and each data output while its valid is high; ``scan_out`` need not be known.
 The harness fails on an output that moves or is unknown inside its window.
-The lead of the clocks ramps in by a quarter of the arrival an edge from the testbench's first edge, since the constant nets settle up to about 5.5 ns after time 0, so the first reset cycles are short by up to half the arrival.
+The lead of the clocks ramps in by a quarter of the arrival an edge from the testbench's first edge, since the constant nets settled up to about 5.5 ns after time 0 in these runs, so the first reset cycles are short by up to half the arrival.
 Measured on the reference registers' clock pins, the harness meets each corner's arrival to within 3 ps.
 
 Runs of the testbench
