@@ -172,8 +172,8 @@ Power
 -----
 
 The chip's TopMetal2 grid must carry into each tap at least the current below, which ``make check-em`` takes from the drop analysis of ``make ir-maps`` at 1.25 times full-load power.
-Full load there is the 162.88 mW of the project's own flat power run, with every driven net's activity from the testbench on the flat final netlist at the typical corner, so each rail carries 169.7 mA in all (run records Electromigration of the supply grids and signal nets, and Power ratios and drop maps).
-The west taps carry the most, up to 41.10 mA, on the layouts of commit f75c9a6 (run record Sign-off of the mended RTL).
+Full load there is the 162.83 mW of the project's own flat power run, with every driven net's activity from the testbench on the flat final netlist at the typical corner, so each rail carries 169.6 mA in all (run records Electromigration of the supply grids and signal nets, and Power ratios and drop maps).
+The west taps carry the most, up to 40.90 mA, on the layouts of commit 2a2017b (run record Fill rules across the levels).
 With the typical corner's delays in the activity, glitches raised full load by about a quarter and the largest tap current to 49.36 mA (201.4 mA a rail) on the layouts of release 1.4, a figure measured once and not held to the release's checks.
 
 .. list-table:: Tap currents at 1.25 times full load
@@ -183,25 +183,25 @@ With the typical corner's delays in the activity, glitches raised full load by a
      - ``VDD`` (mA)
      - ``VSS`` (mA)
    * - North, x = 617.80 um
-     - 30.83
-     - 31.60
+     - 30.81
+     - 31.56
    * - North, x = 1853.04 um
-     - 32.39
-     - 32.47
+     - 32.36
+     - 32.43
    * - North, x = 3088.28 um
-     - 30.97
-     - 31.34
+     - 30.93
+     - 31.28
    * - West, beside ``u_plane2``
-     - 38.67
-     - 41.10
+     - 38.62
+     - 40.90
    * - West, beside ``u_plane3``
-     - 36.80
-     - 33.16
+     - 36.91
+     - 33.43
 
 The same check holds every wire and via of the block's grid, and every signal net, to the current-density limits of the kit's process specification (section Maximum Current Densities), which hold for 11 years at 105 C.
 The specification of the block gives no mission profile, and its slow timing corner is at 125 C, so the chip must judge the block's ratios against its own profile.
-At 1.25 times full load the highest ratio of current to limit in the grid is 0.404, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.309 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
-In the signal nets the highest ratio is 0.246, on a clock net of the top at a single Via4 cut, by a bound that takes all of a net's charge through its driver's weakest wire and via.
+At 1.25 times full load the highest ratio of current to limit in the grid is 0.404, on the TopMetal2 strap that leaves the west tap beside ``u_plane2``, and 0.312 on a TopVia2 array next to it; no piece of either level's grid is above 0.5.
+In the signal nets the highest ratio is 0.277, on a clock net of the top at a single Via4 cut, by a bound that takes all of a net's charge through its driver's weakest wire and via.
 The memories' own grids and currents are the kit's, and figures next to their pins are estimates from their typical Liberty.
 
 Scan test
@@ -421,10 +421,10 @@ The block draws nothing in the notch beyond the sample pins that touch its edges
 The block's fill keeps 3 um from its pins, so the chip's wires can land on them.
 Metal fill lies in the block's DEF (FILLS) as well as in its GDS, and Activ fill only in the GDS.
 
-The densities of the filled block over its outline come from the sign-off runs of commit f75c9a6, and every global minimum is met.
+The densities of the filled block over its outline come from the sign-off runs of commit 2a2017b, and every global minimum is met.
 The kit's deck flags 8 to 13 windows of 800 um a layer at the top, all over the notch, because it counts the notch as empty.
 Within the outline the lowest of them holds 28.9% (Metal2).
-For every window to meet 25% on the chip, the notch's part of the worst window needs at least 24.3% of Metal2 from the neighbour's block, 20.2% to 23.6% of the other metals and 22.8% of Activ, against the 25% that the kit's rule asks of any window.
+For every window to meet 25% on the chip, the notch's part of the worst window needs at least 24.3% of Metal2 from the neighbour's block, 20.1% to 23.5% of the other metals and 22.9% of Activ, against the 25% that the kit's rule asks of any window.
 Where the notch's part of each such window holds 25% of Activ and of each of Metal1 to Metal5, every window meets its minimum.
 
 .. list-table::
@@ -436,39 +436,39 @@ Where the notch's part of each such window holds 25% of Activ and of each of Met
      - Kit's global range
    * - Activ
      - 37.75%
-     - 36.86%
+     - 36.84%
      - 35% to 55%
    * - GatPoly
      - 23.42%
-     - 21.73%
+     - 21.74%
      - at least 15%
    * - Metal1
      - 38.11%
-     - 38.46%
+     - 38.45%
      - 35% to 60%
    * - Metal2
      - 35.53%
-     - 35.23%
+     - 35.27%
      - 35% to 60%
    * - Metal3
      - 37.16%
-     - 37.06%
+     - 37.04%
      - 35% to 60%
    * - Metal4
      - 39.40%
-     - 38.97%
+     - 38.99%
      - 35% to 60%
    * - Metal5
      - 43.89%
-     - 42.85%
+     - 42.87%
      - 35% to 60%
    * - TopMetal1
      - 38.64%
-     - 37.49%
+     - 37.45%
      - 25% to 70%
    * - TopMetal2
      - 25.13%
-     - 40.41%
+     - 40.65%
      - 25% to 70%
 
 Delivered views

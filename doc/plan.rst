@@ -601,12 +601,13 @@ TopMetal1 and TopMetal2
 The partition's TopMetal1 straps carry its supply, the top lays its own TopMetal1 only over them, and the partition's abstract blocks TopMetal1 everywhere else.
 The partition therefore fills TopMetal1 between its straps, and the top fills TopMetal1 only in its own area.
 
-TopMetal2 belongs to the top's grid: straps 4 um wide every 30 um (VDD and VSS in turn, the first 20 um above the core's edge) across the whole block, with the chip's taps on the north ring and at the west ends of the straps.
+TopMetal2 belongs to the top's grid: straps 4 um wide every 30 um (VDD and VSS in turn) across the whole block, with the chip's taps on the north ring and at the west ends of the straps.
 The partition must still reach 25% of TopMetal2 by itself.
-In the partition's frame the top's straps fall at 4.22 um modulo 30 um in ``u_plane0`` and ``u_plane1``, at 24.88 um in ``u_plane2`` and at 0.76 um in ``u_plane3``.
-With their 2 um half width and the 3 um that TM2Fil.c asks, the band from 9.22 um to 19.88 um of every 30 um is free in all four placements.
-The partition fills rows of 10 um squares from 9.5 um to 19.5 um, on a 13 um pitch along the row, which is 25.1% of its area, and its abstract blocks TopMetal2 over those rows only.
-A change of the top's floorplan or strap pitch must keep these phases; the router's rule check on the top and LVS would otherwise find a strap over a row.
+It fills TopMetal2 only in lanes that its fill settings give: rows of 10 um squares from 9.5 um to 19.5 um of every 30 um from its own edge, on a 13 um pitch along the row, which is 25.1% of its area; its abstract after fill blocks TopMetal2 over those rows only.
+The top's grid stage places those lanes in each partition's frame, with each placement's mirroring, and sets its straps' phase in the middle of the widest range of phases in which every strap keeps the 3 um that TM2Fil.c asks from TopMetal2 filler, since the partitions' position follows the band's height, which follows the top's cell count.
+The stage fails if no phase keeps that space, or if any TopMetal2 wire of its grid, the north ring included, comes closer than 3 um to a lane.
+On the current layouts (from commit bdc123c on) the phase is 18.06 um above the core's edge, in a range of 3.60 um, so each strap has 1.80 um to spare on each side, and the nearest TopMetal2 wire is the north ring, 3.12 um above the lanes' edge at the top of ``u_plane0`` and ``u_plane1`` (the grid stage's log).
+``make check-fill-drc`` runs the kit's filler tables on the top's whole GDS, where the top's TopMetal2 meets the partitions' fill, since the top's sign-off DRC checks the top without the partitions' shapes (Verification, Known weaknesses; run record Fill rules across the levels).
 The top fills TopMetal2 between its own straps in its own area.
 
 Activ

@@ -65,7 +65,7 @@ The sign-off command runs the first two in its coverage and mutant checks, and i
 Figures
 -------
 
-From the sign-off runs of both levels on commit f75c9a6 (run record Sign-off of the mended RTL), mutants counted by the design's own bench alone:
+From the sign-off runs of both levels on commit 2a2017b (run record Fill rules across the levels), mutants counted by the design's own bench alone:
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +286,7 @@ Known weaknesses
 - The SDF writer gives every register's reset arc a falling delay of zero, where the timer computes about 0.38 ns at the slow corner, so in the timing simulation a reset reaches Q at once. Only the JTAG TAP and its reset synchronizer drive their reset pins.
 - The kit's memory Liberty has no read arc from the test clocks, so the timing simulation gives those paths the functional clock's read delay, an estimate. At the slow corner the memories' checks cannot be met exactly by one delayed clock, and the simulator widens their windows, which can only add violations.
 - The BIST and scan-shift netlist checks and the activity runs for power run without delays, and the activity with the typical corner's delays was measured once, not in every release (run record Power ratios and drop maps).
-- The scan chains are checked by shifting and by one random capture pattern (seed 1, one launch and capture pair); no test patterns are generated and no fault coverage is measured. That capture, compared with the plain run without delays, fails at both corners (729 and 1,623 mismatches) on memory accesses that the random load makes and operation never does: a BIST enable that changes at an accessed edge, and both ports of a two-port memory on one word at one edge. No timing check covers either, and the models settle them by picoseconds. The verdict leaves those bits out and counts them (4,036 of 22,087), and passes from commit 918bd6b; on the release commit of release 1.4 its reference still took the two-port case as the plain run does, and the fast corner failed on 977 bits. Loading the BIST controllers idle in the pattern was not tried. No constraint mode times capture at 120 MHz with ``test_mode`` high, which only switches the static reset bypasses and opens the clock gates (run record Timing simulation of the final netlist).
+- The scan chains are checked by shifting and by one random capture pattern (seed 1, one launch and capture pair); no test patterns are generated and no fault coverage is measured. That capture, compared with the plain run without delays, fails at both corners (913 of 22,109 bits at each on the layouts of commit 2a2017b) on memory accesses that the random load makes and operation never does: a BIST enable that changes at an accessed edge, and both ports of a two-port memory on one word at one edge. No timing check covers either, and the models settle them by picoseconds. The verdict leaves those bits out and counts them (3,518 of 22,109 on those layouts) and passes at both corners. On the release commit of release 1.4 its reference still took the two-port case as the plain run does, and the fast corner failed on 977 bits. Loading the BIST controllers idle in the pattern was not tried. No constraint mode times capture at 120 MHz with ``test_mode`` high, which only switches the static reset bypasses and opens the clock gates (run records Timing simulation of the final netlist, and Fill rules across the levels).
 - Neither level's constraints limit the slew on clock paths, so the clock-tree check reports slews but fails only on a limit given to it.
 - The balance of the top's tree cannot bring both corners to zero, because a buffer stage scales by about 2.35 between the corners and the offsets it corrects by other ratios. On the layouts of release 1.1 the partitions' registers end 0.033 ns late at the fast corner and ``aclk``'s 0.039 ns early, against limits of 0.05 ns. The tree stage repeated from the placed top of commit 3c9c37d landed within the offset and spread limits but missed ``aclk``'s alignment by 0.001 ns at the slow corner and 0.008 ns at the fast corner (run record Top and flat design, balance of the clk tree).
 - Flat timing reads the partition's worst setup about 0.1 ns lower than its sign-off, because the router's extraction, which flat timing reads, finds about 3.6% more capacitance than sign-off's on the same rules without fill and counts the fill, which sign-off's leaves out. Which of the two is nearer silicon was not checked (run records Plane partition, flat setup slack against sign-off, and Fill of both levels).
@@ -295,6 +295,9 @@ Known weaknesses
 - Sign-off's extraction leaves the fill out, so sign-off's timing is that of the layout without fill. Flat timing, the flat tree's limits and the port margins read the flow's extraction, which adds the fill as capacitance to ground only, at about 35 to 46% of what grounded shapes of the same size add (run record Fill in the flow's extraction). No field solver gave the floating value, and the argument that a wide floating tile adds nearly what a grounded one does puts the truth nearer the grounded figures, so the flat setup of +0.654 ns most likely lies above it; with every fill shape as a grounded conductor, which bounds the fill's capacitance from above, the same path gives +0.636 ns. The fill also moves every clock arrival, by up to 20 ps at the slow corner and 8.6 ps at the fast one, so the layout without fill does not bound hold; flat hold reads +0.051, +0.060 and +0.064 ns without fill, as extracted and with grounded fill. Neither bound is proven, since slack does not follow capacitance where the clock arrivals move too.
 - Every global density minimum is met at both levels, and no window of the partition misses. At the top, in the release run of release 1.2, the kit's deck flags 61 windows of 800 um, all over the notch, which it counts as empty: 12 on Activ (rule AFil.g2) and 8, 13, 12, 8 and 8 on Metal1 to Metal5 (rules M1Fil.h to M5Fil.h). They stand in ``signoff/pending``, so the top's sign-off is SIGNOFF OPEN and not signed off. ``make check-density-windows`` holds each flagged window to its minimum within the outline by the deck's own figures, where the lowest are 29.25% on Metal2 and 35.90% on Activ, and gives what the neighbour's part of the worst window needs: at least 24.2% of Metal2, 21.1% to 23.7% of the other metals and 22.9% of Activ, against the 25% of the rule. No run of the kit's deck on a whole chip with the neighbour's block in the notch has confirmed those figures, and the check reads the deck's own report, so it can be no more right than that report (run records Fill of both levels and Release 1.2).
 - The top's sign-off and release-bar runs use the deck's main rules, since the top's configuration leaves the extra rules out; they run on the same GDS in a run of their own (``make signoff-top-extra``), whose verdict the top's sign-off verdict does not include.
+- The top's sign-off DRC, its extra-rule run included, checks the top without the partitions' shapes, so no rule between the top's metal and a partition's fill or wires is judged by it. ``make check-fill-drc`` (in ``make signoff``) runs the kit's filler tables on the whole GDS, and ``make kit-drc-windows`` the main deck and the extra rules on 45 windows of 100 um where the levels meet; the band of 5 um along a window's cut edges is not judged, and the extra rules have not run on the whole GDS (run record Fill rules across the levels).
+- The kit's main deck on the whole top GDS finds 8,704 markers of ``metal1_pin_Offgrid``, all on Metal1 pin shapes of the kit's SRAM cells, which lie off the 5 nm grid in 14 of the kit's memory cells and in none of the design's. The sign-off command takes the memories as black boxes and does not count them; the project draws no memory and has not changed them, so they stand as a miss of the kit's memories (run record Fill rules across the levels).
+- The timing simulation's copy of the SDF gives the tie cells' nets, and the buffers fed from them alone, no delay (1,040 buffers and 9,035 net arcs at the slow corner), since from the simulation's unknown start the reset pins behind 24 buffers would rise only at 6.69 ns, at the first ``clk`` edge, where their recovery checks would see a release that silicon never makes. A fault of those buffers' timing is therefore not seen in that simulation; they carry no switching signal (run record Fill rules across the levels).
 - The current-density limits hold for 11 years at 105 C, above the block's use at the typical corner and below its slow timing corner at 125 C. The specification gives no mission profile, so ``make check-em`` holds currents to the limits as given, and the chip must derate them for its own temperature and lifetime (run record Electromigration of the supply grids and signal nets).
 - A via's current is shared among its cuts evenly, plus a bound on the spread of the two plates' voltages over the array, read from the drop analysis's own pieces. The analysis resolves a plate only along those pieces, so a spread across a wide strap within one array is not seen. Where the analysis merged the nodes of several vias, the nearest via takes all of their current, which raises its figure and lowers its neighbours'.
 - Currents next to the memories' supply pins come from the memories' typical Liberty, and the memories' own grids are black boxes to the analysis, so those figures are estimates and nothing inside a memory is checked.
@@ -304,4 +307,4 @@ Known weaknesses
 - The power analysis reads the memories' outputs from the dump only through run-time copies of the memories' Liberty without their clock-to-output arcs, so those outputs have no slew of their own. A combinational arc in their place, which keeps the slews, changed full load by 0.002 mW (run record Power ratios and drop maps).
 - In the power run with the typical corner's delays, nets stay unknown until the clock tree settles and the register model then loses part of the random start, so 24,874 nets are unknown at the start of the full-load window and idle starts with 407,257 constant unknown nets. The analysis counts each change to or from an unknown value as half a transition.
 - The partition keeps five inverters that drive nothing (``make check-cell-loads``, listed open), and the top's balance follows the partition's timing views so closely that each fix tried moved the flat tree over its spread or ``aclk`` limit (run record Plane partition, cells that drive nothing).
-- TopMetal2 in the partition stands at 25.14% against 25%, and the partition's TopMetal2 rows fit only the top's present strap phases. A change of the top's floorplan or strap pitch must keep those phases (plan, Fill).
+- TopMetal2 in the partition stands at 25.14% against 25%. The partition's TopMetal2 lanes leave the top's straps a range of phases 3.60 um wide; the grid stage takes the middle and fails when the range closes, which a change of the top's floorplan or strap pitch can do (plan, Fill).
